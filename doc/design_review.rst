@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and worked concrete cases through it. A second reading of the plan against the
+requirements added cases 11 to 14. Each row names the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1. With the fine channel's gate off in idle, clk0 of every macro stops
+       and capture writes are lost, so the next estimate correlates stale sets.
+     - high
+     - Each macro's clk0 has its own gate, enabled by a capture write to that
+       macro or a fine read from it. The port 0 capture registers stay on the
+       fine gate.
+     - Bench run ``idle`` (two pings captured with the estimator at rest, then
+       an estimate checked); the idle power script
+   * - 2. With f0 Ts = 2.5 and a true delay of 3.1 samples, lag plus phase
+       times scale gives 2.9, because basebanded phase carries the whole delay.
+     - high
+     - The host loads the carrier phase per sample and its inverse, and the
+       delay is the coarse delay plus the wrapped residual phase times the
+       scale.
+     - Model case ``fine_delay``, checked block by block in bench run ``cases``
+   * - 3. A west macro column flush with the core edge leaves no track to reach
+       the port 0 pins that face the boundary.
+     - high
+     - A channel of about 30 um between the west column and the core edge,
+       which also holds capture.
+     - Floorplan check in CI; global routing with no overflow at the first
+       placement
+   * - 4. The compute units do not fit the east region, above all in the
+       narrow revision.
+     - high
+     - Area is budgeted by region against the narrow outline, with the
+       compute units also in the east parts of the wider inner channels.
+     - Region budget in the plan; trial placement of the narrow outline
+   * - 5. A north or south pin at 2,000 um is legal in the base outline and
+       inside the keep-out of the narrow one.
+     - medium
+     - Every north and south pin lies west of 0.85 times the narrow width.
+     - Pin check in CI, at both widths
+   * - 6. With a synchronizer on the fabric reset, a transfer in the first
+       cycle after ``ahb_hresetn`` rises is answered by a slave still in reset.
+     - high
+     - ``ahb_hresetn`` is released in step with ``hclk`` and used without a
+       synchronizer. Its release is timed as an AHB input.
+     - Bench run ``reset_fabric`` (write and read in the first cycle)
+   * - 7. A reset of one domain clears a handshake in flight, so the other
+       side writes zero data or returns cleared data with OKAY.
+     - high
+     - Held data registers have no reset and load only while the handshake is
+       idle. Either reset returns both ends to idle.
+     - Bench runs ``reset_crossing``, ``reset_core``, ``reset_fabric``,
+       ``reset_both``
+   * - 8. A blank block gives a zero divisor, a tie at the peak and full
+       weight.
+     - medium
+     - The weight is zero, decided before the divider, when EP x ET is zero or
+       below the host-loaded floor.
+     - Model case ``blank`` in bench run ``cases``
+   * - 9. With the register file on the core clock every access waits, and a
+       core reset clears the configuration.
+     - medium
+     - Every host-visible register is in the fabric domain. Configuration is
+       locked while the core runs.
+     - Bench runs ``registers`` and ``reset_core``
+   * - 10. The cell ceiling lets sign-off pass a netlist three times the
+       planned size.
+     - medium
+     - No change. The ceiling guards against a runaway synthesis. The planned
+       size is held by counting cells at the first synthesis and choosing the
+       lane count.
+     - First-synthesis count and lane choice in ``runs/``
+   * - 11. The carrier phase resolves only half a turn, so with f0 Ts above 1
+       the plan's formula returns a wrong delay at full weight (f0 Ts = 4, true
+       delay 0.30 gave 0.05).
+     - high
+     - The coarse lag is interpolated from the scores beside the peak, and the
+       residual phase is taken against the interpolated delay with the
+       unreduced f0 Ts. The supported range of f0 Ts is stated.
+     - Model case ``fine_delay`` (f0 Ts = 4) in bench run ``cases``
+   * - 12. The unnormalized envelope correlation picks the loudest window: a
+       decaying echo moved the lag from 0 to -16.
+     - high
+     - Lags are ranked by C squared over the envelope energy of T in their own
+       window, in the log domain so that the compare stays within the
+       turnaround budget.
+     - Model case ``decaying`` in bench run ``cases``
+   * - 13. Clearing ENABLE unlocked the coefficients while the core still used
+       them, and a fabric reset changed them under a running core.
+     - medium
+     - The lock holds until the core reports that it has stopped
+       (CORE_ACTIVE). A fabric reset clears ENABLE, so the core abandons the
+       ping without a packet.
+     - Bench runs ``registers`` and ``reset_fabric``
+   * - 14. After a core reset in mid-ping, the rest of that ping became the
+       reference for the next.
+     - high
+     - A ping becomes the reference only if every element received exactly 256
+       samples and no beat was dropped. Any other ping gives a status 2 packet
+       and invalidates the reference.
+     - Bench runs ``reset_core`` and ``stream_errors``
