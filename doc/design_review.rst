@@ -86,7 +86,7 @@ it. Bench runs are named by their ``+test`` argument.
      - The coarse lag is interpolated from the scores beside the peak, and the
        residual phase is taken against the interpolated delay with the
        unreduced f0 Ts. The supported range of f0 Ts is stated.
-     - Model case ``fine_delay`` (f0 Ts = 4) in bench run ``cases``
+     - Model case ``fine_delay_f4`` in bench run ``cases``
    * - 12. The unnormalized envelope correlation picks the loudest window: a
        decaying echo moved the lag from 0 to -16.
      - high

@@ -219,11 +219,14 @@ l - 1 and ``Sp`` at l + 1 (empty outside -16 to +16). The fractional offset in
 1/256 sample is::
 
     delta = 0                                   if the winner, Sm or Sp is empty
-    delta = trunc(128 * (Sm - Sp) / (2 * S - Sm - Sp))   otherwise
+    delta = trunc(128 * (Sp - Sm) / (2 * S - Sm - Sp))   otherwise
 
-where ``trunc`` rounds toward zero. Because the winner is strictly above Sm and
-at least Sp, the divisor is positive and ``|delta| <= 128``. The coarse delay is
-``d = 256 * l + delta`` (signed, 1/256 sample).
+where ``trunc`` rounds toward zero. This is the vertex of the parabola through
+the three scores, so it lies toward the larger neighbour. Because the winner is
+strictly above Sm and at least Sp, the divisor is positive and
+``|delta| <= 128``. The coarse delay is ``d = 256 * l + delta`` (signed, 1/256
+sample). On a flat envelope neighbouring scores tie and delta goes to +128,
+which carries no information; such blocks rely on the phase alone.
 
 Fine pass
 ~~~~~~~~~
@@ -273,10 +276,16 @@ residual after the coarse lag. With F = f0 Ts in turns per sample (register
     tau = d + ((r * SCALE) >> 20)               signed 16 bits, 1/256 sample
 
 The phase resolves the delay only within half a turn of the coarse delay d, that
-is ``|tau_true - d| < 1 / (2F)`` samples. The interpolated coarse delay is
-accurate to about a tenth of a sample on echoes with an envelope bandwidth of a
-quarter of the sample rate, so F up to 4 is supported. For F = 0, set SCALE to
-0, and tau equals d.
+is ``|tau_true - d| < 1 / (2F)`` samples. On echoes with an envelope bandwidth
+of a quarter of the sample rate, the interpolated coarse delay of an inner
+range block (1 to 6) is accurate to a few hundredths of a sample, so F up to 4
+is supported there. Blocks 0 and 7 lie at the ends of the record, where part of
+the matching window reads as zero: their coarse lag can slip by a phase cycle
+or more at high weight. Set their coefficients to 0 when F is above 1. For
+F = 0, set SCALE to 0, and tau equals d.
+
+A block with Xr = Xi = 0 gives phi = 18181, the sum of the angle table, and so
+a meaningless tau. Its weight is 0, so the fit is not affected.
 
 Weight
 ~~~~~~
@@ -496,8 +505,9 @@ fabric through one. Each block result (index, tau, w) and each packet's status
 four-phase handshake: the core holds the data stable in registers that have no
 reset and load only while their handshake is idle, and the request and
 acknowledge each pass a two-flop synchronizer. On the fabric side, BLOCK[n]
-is written when a block result arrives, and LAST_* and ERRORS are written and
-PING_DONE (and STREAM_ERROR for status 2) set when a packet status arrives.
+is written when a block result arrives. When a packet status arrives, LAST_* are
+written and PING_DONE is set; for status 2, ERRORS is written too and
+STREAM_ERROR is set.
 
 Posts never wait for the fabric. If a block result is ready while the previous
 post is still in its handshake, the new result is not posted (at 50 MHz
