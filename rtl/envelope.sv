@@ -1,0 +1,36 @@
+// Coarse stream envelopes
+
+module envelope (
+  input  logic        clk,
+  input  logic [31:0] sample_p,
+  input  logic [31:0] sample_t,
+  output logic [15:0] env_p,
+  output logic [17:0] env_p_triple,
+  output logic [15:0] env_t
+);
+
+  // Take max(|I|, |Q|) + min(|I|, |Q|) / 4, where -32768 wraps to 16'h8000 and reads as 32768
+  function automatic logic [15:0] magnitude(input logic [31:0] sample);
+    logic signed [15:0] in_phase;
+    logic signed [15:0] quadrature;
+    logic [15:0]        a;
+    logic [15:0]        b;
+    in_phase   = sample[15:0];
+    quadrature = sample[31:16];
+    a = in_phase[15] ? 16'(-in_phase) : in_phase;
+    b = quadrature[15] ? 16'(-quadrature) : quadrature;
+    return (a > b) ? a + (b >> 2) : b + (a >> 2);
+  endfunction
+
+  logic [15:0] next_p;
+
+  assign next_p = magnitude(sample_p);
+
+  // Register both envelopes, and three times P for the lanes' radix-4 digits
+  always_ff @(posedge clk) begin
+    env_p        <= next_p;
+    env_p_triple <= 18'(next_p) + {1'b0, next_p, 1'b0};
+    env_t        <= magnitude(sample_t);
+  end
+
+endmodule
