@@ -387,8 +387,10 @@ an ERROR response, which takes two cycles as AHB-Lite requires. Only word
 transfers (``hsize`` = 2) to word-aligned addresses are supported; any other
 size or alignment ends in ERROR and changes nothing. Reads of an unmapped
 address return 0, and writes to it or to a read-only register are ignored, both
-with OKAY. Read data is registered at the end of the address phase, so a read
-returns the value before any update made on that same edge.
+with OKAY. The address of a read is registered at the end of the address phase, and
+the read data is driven from the registers during the data phase. A read right
+after a write therefore returns the written value, and a read returns any
+update made on the edge that ended its address phase.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +582,10 @@ Where requests meet
      - As under Stopping: no packet for that ping, P invalid
    * - Coefficient or configuration write while locked
      - ERROR, no change
-   * - AHB read of BLOCK[n] or LAST_* on the edge a post writes it
-     - The read returns the old value
+   * - AHB read of BLOCK[n] or LAST_* whose address phase ends on the edge a
+       post writes it
+     - The read returns the new value; a post on the edge that ends the data
+       phase is seen by the next read
    * - IRQ_STATUS write-one-to-clear on the edge an event sets the bit
      - The bit stays set
    * - ENABLE written while the core is in reset
