@@ -1,0 +1,20 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis: $(call synthesize,OUT_DIR,RTL_FILES,LOG)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(3) 2>&1
+
+# Router: $(call route,SCRIPT,LOG)
+route = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# Simulator: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of a netlist to the RTL: $(call prove,NETLIST,WORK_DIR,RTL_FILES)
+prove = tclsh tools/equiv.tcl $(1) $(2) $(3)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
