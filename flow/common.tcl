@@ -1,0 +1,194 @@
+# Shared flow steps
+
+source flow/settings.tcl
+set_thread_count $threads
+
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    read_liberty $::slow_lib
+    read_liberty $::sram_lib
+}
+
+proc load_checkpoint {stage} {
+    read_liberty $::slow_lib
+    read_liberty $::sram_lib
+    read_db $::build_dir/$stage.odb
+    puts "flow: loaded $stage"
+}
+
+proc save_checkpoint {stage} {
+    write_db $::build_dir/$stage.odb
+    write_def $::build_dir/$stage.def
+    write_verilog $::build_dir/$stage.v
+    puts "flow: wrote $stage"
+}
+
+# The flow times the functional mode with the test controls free, so that
+# repair sees the scan paths and the scan enable network as well.
+proc read_flow_constraints {} {
+    read_sdc $::sdc_func
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Set and bank of an SRAM instance, from its name in the RTL hierarchy
+proc sram_slot {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp $::sram_name_pattern $name -> set bank]} {
+        error "flow: can't tell set and bank of $name"
+    }
+    list $set $bank
+}
+
+proc srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Remove a net that only a tie cell still drives, and the tie cell
+proc remove_dead_ties {net} {
+    if {[$net getBTermCount] > 0} return
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} return
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] ne $::tie_cell} return
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set other [$iterm getNet]
+        if {$other eq "NULL" || $other eq $net} continue
+        if {[llength [$other getITerms]] > 1 || [$other getBTermCount] > 0} return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# Driver of a net: an instance pin or a port
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Port that clocks a pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        if {[$driver getTypeName] eq "dbBTerm"} { return [$driver getName] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkp_* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp $::buffer_pattern $master] || [regexp $::inverter_pattern $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Flop that drives a pin, through buffers
+proc driving_flop {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return "" }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} { return $inst }
+        if {![regexp $::buffer_pattern [[$inst getMaster] getName]]} { return "" }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+# Clock port of every scan flop
+proc scan_flop_domains {} {
+    set domain_of [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        set clock [clock_port [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "flow: no clock port reaches [$inst getName]"
+        }
+        dict set domain_of $inst $clock
+    }
+    return $domain_of
+}
+
+# Synchronizer first stages
+# A chain must not end on the first stage of a synchronizer, whose output may
+# then feed nothing but the second stage. A first stage takes its data from a
+# flop of the other clock, or is named so in the synchronizer wrappers.
+proc synchronizer_first_stages {domain_of} {
+    set found [dict create]
+    dict for {inst clock} $domain_of {
+        set source [driving_flop [$inst findITerm D]]
+        set crossing [expr {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock}]
+        if {$crossing || [string match $::sync_first_stage_pattern [string map {\\ {}} [$inst getName]]]} {
+            dict set found $inst 1
+        }
+    }
+    return $found
+}
+
+# Loads of a net past buffers and inverters, each with its inversion count
+proc loads_past_repeaters {net {inversions 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $::buffer_pattern $master]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} { lappend found {*}[loads_past_repeaters $out $inversions] }
+        } elseif {[regexp $::inverter_pattern $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend found {*}[loads_past_repeaters $out [expr {$inversions + 1}]] }
+        } else {
+            lappend found [list $iterm $inversions]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list $bterm $inversions] }
+    }
+    return $found
+}
+
+# Fanout of the widest net in a repeater tree
+proc widest_branch {net} {
+    set widest [llength [$net getITerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set out [expr {[regexp $::buffer_pattern $master] ? "X" : [regexp $::inverter_pattern $master] ? "Y" : ""}]
+        if {$out ne "" && [[$inst findITerm $out] getNet] ne "NULL"} {
+            set widest [expr {max($widest, [widest_branch [[$inst findITerm $out] getNet]])}]
+        }
+    }
+    return $widest
+}

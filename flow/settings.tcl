@@ -1,0 +1,129 @@
+# Beitbridge-MNAV flow settings
+
+set design mnav
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads 8
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/make_tracks.tcl
+set site unithd
+
+# SRAM views
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lef_kit $sram_dir/lef/$sram_master.lef
+set sram_lib_kit $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
+set views_dir build/$design/views
+set sram_lef $views_dir/$sram_master.lef
+set sram_lib $views_dir/${sram_master}_TT_1p8V_25C.lib
+set sram_name_pattern {s(?:et\[)?(\d)\]?[._](?:g_)?b(?:ank\[)?(\d)}
+
+# Cells kept out of the design
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlr*
+}
+
+# Synthesis
+# Scan and enable flops are kept out, so that every register maps to a plain
+# flop whose scan twin the replacement after the floorplan knows. The full
+# and half adder cells take about 1 ns at the slow corner and were kept out
+# after they set the worst placed paths in the lag lanes (2.5 ns short, 1.4
+# without them).
+set synth_dont_use [concat $dont_use {
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__fa_*
+    sky130_fd_sc_hd__ha_*
+}]
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
+set tie_cell sky130_fd_sc_hd__conb_1
+set synth_netlist build/$design/synth/$design.v
+set sdc_func constraints/mnav_func.sdc
+set sdc_shift constraints/mnav_shift.sdc
+
+# Floorplan: outline
+set core_width 2414.0
+set core_height 1609.0
+set core_margin 10.0
+set utilization_base 40.0
+set utilization_narrow 46.0
+
+# Floorplan: macro field
+set sram_width 683.1
+set sram_height 416.54
+set west_channel 30.0
+set column_gap 60.0
+set south_channel 40.0
+set coarse_channel 114.0
+set fine_channel 114.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set macro_halo 4.0
+set channel_mouth 30.0
+# Bank 1 is mirrored so that its coarse read port (port 1, on the macro's top
+# edge) faces that of bank 0 across one channel.
+set bank_orient {R0 MX R0}
+set tap_free_edge 14.0
+
+# Floorplan: pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set north_south_keepout 0.15
+set west_pin_pitch 5.44
+set east_pin_pitch 5.44
+set north_pin_span {400.0 1800.0}
+set south_pin_span {150.0 1850.0}
+
+# Power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 27.14
+set strap_met5_width 1.6
+set strap_met5_pitch 27.2
+
+# Placement
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set place_density 0.60
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_chains 8
+set max_fanout 24
+set sync_first_stage_pattern {*stage1*}
+set buffer_pattern {__(clk)?buf_|__bufbuf_|__dlygate|__dlymetal|__clkdlybuf}
+set inverter_pattern {__(clk)?inv_|__bufinv_|__clkinvlp_}
+
+# The SDC times each scan port against its chain's clock, so the split of the
+# chains between the clocks is read from there.
+set sdc_channel [open $sdc_func]
+regexp {set fabric_scan_chains (\d+)} [read $sdc_channel] -> fabric_scan_chains
+close $sdc_channel
+
+# Narrow revision
+# The strip taken off the east edge is sized so that the free area shrinks by
+# the ratio of the two utilizations, which keeps the same cells at 46%.
+set macro_area [expr {9 * $sram_width * $sram_height}]
+set free_area_base [expr {$core_width * $core_height - $macro_area}]
+set narrow_strip [expr {$free_area_base * (1.0 - $utilization_base / $utilization_narrow) / $core_height}]
+set base_core_width $core_width
+set narrow_core_width [expr {$core_width - $narrow_strip}]
+if {$revision eq "narrow"} {
+    set core_width $narrow_core_width
+}
