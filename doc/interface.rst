@@ -548,7 +548,8 @@ synchronizer in each domain. While it is asserted and until its release has
 passed the synchronizer, ``echo_tready`` and ``result_tvalid`` are low and the
 core ignores both streams. ``ahb_hresetn`` must rise in step with ``hclk``: the
 slave uses it without a synchronizer and takes a transfer in the first cycle
-after it rises. It reaches the core through a two-flop reset synchronizer.
+after it rises. It reaches the core one ``hclk`` cycle later, from an ``hclk`` register
+through a two-flop reset synchronizer.
 
 A reset loses at most the transfer in flight on a handshake: a post that the
 fabric has captured before the reset reached it is delivered once; any other is
