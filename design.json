@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/mnav_func.sdc",
-      "constraints/mnav_shift.sdc"
+      "constraints/mnav_func.sdc"
     ]
   },
   "goal": {

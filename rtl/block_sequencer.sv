@@ -252,12 +252,12 @@ module block_sequencer #(
   assign fine_t_read = fine_slot && fine_t_index[9:8] == 2'b00;
   assign fine_t_addr = {fine_block[3], fine_t_index[7:0]};
 
-  // Turnaround: with the correlator free at the final merge, the first fine
-  // read follows the last coarse read of the sweep by 10 cycles. The owed
-  // flag drops the check for a sweep that an abort cut short.
+  // Turnaround: the first fine read follows the last coarse read of the
+  // sweep by 10 cycles. The owed flag drops the check for a sweep that an
+  // abort cut short.
   property turnaround_bound;
-    @(posedge clk) disable iff (abort)
-      $past(sweep_end, 10) && $past(fine_owed) && $past(fine_ready) |-> fine_start && fine_p_read;
+    @(posedge clk) disable iff (abort || !rst_n)
+      $past(sweep_end, 10) && $past(fine_owed) |-> fine_start && fine_p_read;
   endproperty
 
   turnaround_check : assert property (turnaround_bound);

@@ -224,12 +224,12 @@ module echo_capture (
 
   // Protocol checks
   ping_done_while_closed: assert property (
-    @(posedge clk) ping_done |-> ~open & in_ping);
+    @(posedge clk) disable iff (!rst_n) ping_done |-> ~open & in_ping);
 
   roles_distinct: assert property (
-    @(posedge clk) ping_end |-> role_p != role_t && role_p != 2'd3 && role_t != 2'd3);
+    @(posedge clk) disable iff (!rst_n) ping_end |-> role_p != role_t && role_p != 2'd3 && role_t != 2'd3);
 
   never_write_p: assert property (
-    @(posedge clk) cap_we |-> cap_set != role_p);
+    @(posedge clk) disable iff (!rst_n) cap_we |-> cap_set != role_p);
 
 endmodule

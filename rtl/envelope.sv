@@ -1,12 +1,16 @@
 // Coarse stream envelopes
 
-module envelope (
-  input  logic        clk,
-  input  logic [31:0] sample_p,
-  input  logic [31:0] sample_t,
-  output logic [15:0] env_p,
-  output logic [17:0] env_p_triple,
-  output logic [15:0] env_t
+module envelope #(
+  parameter int COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic [31:0]             sample_p,
+  input  logic [31:0]             sample_t,
+  output logic [COPIES-1:0][15:0] env_p,
+  output logic [COPIES-1:0][17:0] env_p_triple,
+  output logic [15:0]             env_t,
+  output logic [15:0]             env_t_lane,
+  output logic [15:0]             env_t_square
 );
 
   // Take max(|I|, |Q|) + min(|I|, |Q|) / 4, where -32768 wraps to 16'h8000 and reads as 32768
@@ -23,14 +27,27 @@ module envelope (
   endfunction
 
   logic [15:0] next_p;
+  logic [17:0] next_p_triple;
+  logic [15:0] next_t;
 
-  assign next_p = magnitude(sample_p);
+  assign next_p        = magnitude(sample_p);
+  assign next_p_triple = 18'(next_p) + {1'b0, next_p, 1'b0};
+  assign next_t        = magnitude(sample_t);
 
-  // Register both envelopes, and three times P for the lanes' radix-4 digits
+  // Register P and three times P for the lanes' radix-4 digits
+  // Each copy feeds one lane, so that no register drives the whole row of
+  // lanes. The copies hold equal values and rely on synthesis keeping equal
+  // registers apart.
   always_ff @(posedge clk) begin
-    env_p        <= next_p;
-    env_p_triple <= 18'(next_p) + {1'b0, next_p, 1'b0};
-    env_t        <= magnitude(sample_t);
+    env_p        <= {COPIES{next_p}};
+    env_p_triple <= {COPIES{next_p_triple}};
+  end
+
+  // Register T for the relay, the first lane and the squarer
+  always_ff @(posedge clk) begin
+    env_t        <= next_t;
+    env_t_lane   <= next_t;
+    env_t_square <= next_t;
   end
 
 endmodule

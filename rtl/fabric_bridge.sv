@@ -185,9 +185,9 @@ module fabric_bridge (
 
   // Handshake checks
   block_held_while_requested: assert property (
-    @(posedge clk) block_request |=> $stable({block_index, block_tau, block_w}));
+    @(posedge clk) disable iff (!core_rst_n) block_request |=> $stable({block_index, block_tau, block_w}));
 
   packet_held_while_requested: assert property (
-    @(posedge clk) packet_request |=> $stable({packet_words, packet_errors}));
+    @(posedge clk) disable iff (!core_rst_n) packet_request |=> $stable({packet_words, packet_errors}));
 
 endmodule

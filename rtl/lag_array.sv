@@ -27,8 +27,10 @@ module lag_array #(
   logic                              sweep_open;
   logic                              shift;
 
-  logic [15:0]                       env_p;
-  logic [17:0]                       env_p_triple;
+  logic [LAG_LANES-1:0][15:0]        env_p;
+  logic [LAG_LANES-1:0][17:0]        env_p_triple;
+  logic [15:0]                       env_t_square;
+  logic [LAG_LANES-2:0][15:0]        t_relay;
   logic [LAG_LANES-1:0][15:0]        t_tap;
   logic [LAG_LANES-1:0][31:0]        square_tap;
   logic [LAG_LANES:0][SUM_WIDTH-1:0] sum_c;
@@ -44,6 +46,12 @@ module lag_array #(
   logic final_partial;
   logic final_sum;
 
+  // Lane controls, one copy a lane for each sum
+  logic [LAG_LANES-1:0] accumulate_c;
+  logic [LAG_LANES-1:0] accumulate_v;
+  logic [LAG_LANES-1:0] restart_c;
+  logic [LAG_LANES-1:0] restart_v;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_env      <= 1'b0;
@@ -54,6 +62,10 @@ module lag_array #(
       final_env     <= 1'b0;
       final_partial <= 1'b0;
       final_sum     <= 1'b0;
+      accumulate_c  <= '0;
+      accumulate_v  <= '0;
+      restart_c     <= '0;
+      restart_v     <= '0;
     end else if (abort) begin
       slot_env      <= 1'b0;
       slot_partial  <= 1'b0;
@@ -63,6 +75,10 @@ module lag_array #(
       final_env     <= 1'b0;
       final_partial <= 1'b0;
       final_sum     <= 1'b0;
+      accumulate_c  <= '0;
+      accumulate_v  <= '0;
+      restart_c     <= '0;
+      restart_v     <= '0;
     end else begin
       slot_env      <= coarse_sample_slot;
       slot_partial  <= slot_env;
@@ -72,6 +88,10 @@ module lag_array #(
       final_env     <= coarse_sample_final;
       final_partial <= final_env;
       final_sum     <= final_partial;
+      accumulate_c  <= {LAG_LANES{valid_env}};
+      accumulate_v  <= {LAG_LANES{valid_env}};
+      restart_c     <= {LAG_LANES{valid_env && !valid_partial}};
+      restart_v     <= {LAG_LANES{valid_env && !valid_partial}};
     end
   end
 
@@ -83,13 +103,17 @@ module lag_array #(
     .gclk        (lag_clk)
   );
 
-  envelope u_envelope (
+  envelope #(
+    .COPIES (LAG_LANES)
+  ) u_envelope (
     .clk          (lag_clk),
     .sample_p     (coarse_a),
     .sample_t     (coarse_b),
     .env_p        (env_p),
     .env_p_triple (env_p_triple),
-    .env_t        (t_tap[0])
+    .env_t        (t_relay[0]),
+    .env_t_lane   (t_tap[0]),
+    .env_t_square (env_t_square)
   );
 
   // Square T once for all lanes, from its byte halves in one stage
@@ -97,9 +121,9 @@ module lag_array #(
   logic [15:0] square_cross;
   logic [15:0] square_low;
 
-  assign square_high  = t_tap[0][15:8] * t_tap[0][15:8];
-  assign square_cross = t_tap[0][15:8] * t_tap[0][7:0];
-  assign square_low   = t_tap[0][7:0] * t_tap[0][7:0];
+  assign square_high  = env_t_square[15:8] * env_t_square[15:8];
+  assign square_cross = env_t_square[15:8] * env_t_square[7:0];
+  assign square_low   = env_t_square[7:0] * env_t_square[7:0];
 
   always_ff @(posedge lag_clk) begin
     square_tap[0] <= {square_high, square_low} + {7'd0, square_cross, 9'd0};
@@ -108,8 +132,13 @@ module lag_array #(
   // Shift T and its square along the lanes
   for (genvar k = 1; k < LAG_LANES; k++) begin : g_chain
     always_ff @(posedge lag_clk) begin
-      t_tap[k]      <= t_tap[k-1];
+      t_tap[k]      <= t_relay[k-1];
       square_tap[k] <= square_tap[k-1];
+    end
+    if (k < LAG_LANES - 1) begin : g_relay
+      always_ff @(posedge lag_clk) begin
+        t_relay[k] <= t_relay[k-1];
+      end
     end
   end
 
@@ -123,12 +152,14 @@ module lag_array #(
       .SUM_WIDTH (SUM_WIDTH)
     ) u_lane (
       .clk          (lag_clk),
-      .env_p        (env_p),
-      .env_p_triple (env_p_triple),
+      .env_p        (env_p[j]),
+      .env_p_triple (env_p_triple[j]),
       .env_t        (t_tap[LAG_LANES-1-j]),
       .square_t     (square_tap[LAG_LANES-1-j]),
-      .accumulate   (valid_partial),
-      .restart      (valid_partial && !valid_sum),
+      .accumulate_c (accumulate_c[j]),
+      .accumulate_v (accumulate_v[j]),
+      .restart_c    (restart_c[j]),
+      .restart_v    (restart_v[j]),
       .shift        (shift && j >= FAST_LANES - 1),
       .next_c       (sum_c[j+1]),
       .next_v       (sum_v[j+1]),

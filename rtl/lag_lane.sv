@@ -8,8 +8,10 @@ module lag_lane #(
   input  logic [17:0]          env_p_triple,
   input  logic [15:0]          env_t,
   input  logic [31:0]          square_t,
-  input  logic                 accumulate,
-  input  logic                 restart,
+  input  logic                 accumulate_c,
+  input  logic                 accumulate_v,
+  input  logic                 restart_c,
+  input  logic                 restart_v,
   input  logic                 shift,
   input  logic [SUM_WIDTH-1:0] next_c,
   input  logic [SUM_WIDTH-1:0] next_v,
@@ -20,7 +22,6 @@ module lag_lane #(
   logic [23:0]          partial_low;
   logic [23:0]          partial_high;
   logic [SUM_WIDTH-1:0] base_c;
-  logic [SUM_WIDTH-1:0] base_v;
 
   // Pick 0, 1, 2 or 3 times P for one radix-4 digit of T
   function automatic logic [17:0] multiple(input logic [1:0] digit);
@@ -47,17 +48,24 @@ module lag_lane #(
   end
 
   // Start from zero at the first sample of a pass
-  assign base_c = restart ? '0 : sum_c;
-  assign base_v = restart ? '0 : sum_v;
+  assign base_c = restart_c ? '0 : sum_c;
 
   // Accumulate and join the halves, or pass the sums down toward the head lane
   always_ff @(posedge clk) begin
     if (shift) begin
       sum_c <= next_c;
-      sum_v <= next_v;
-    end else if (accumulate) begin
+    end else if (accumulate_c) begin
       sum_c <= base_c + SUM_WIDTH'(partial_low) + SUM_WIDTH'({partial_high, 8'd0});
-      sum_v <= base_v + SUM_WIDTH'(square_t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      sum_v <= next_v;
+    end else if (restart_v) begin
+      sum_v <= SUM_WIDTH'(square_t);
+    end else if (accumulate_v) begin
+      sum_v <= sum_v + SUM_WIDTH'(square_t);
     end
   end
 

@@ -30,16 +30,29 @@ module peak_search #(
   localparam logic signed [5:0] FAST_FIRST_LAG = 6'(17 - FAST_LANES);
 
   // Leading-one exponent with the eight bits below it, zero padded
+  // Find the leading one by a prefix OR in doubling spans and pick its bits
+  // by a one-hot choice: a priority chain over all the bits and a shifter
+  // behind it were too slow for the wires from the lanes.
   function automatic logic [EXPONENT_WIDTH+7:0] log_code(input logic [SUM_WIDTH-1:0] value);
+    logic [SUM_WIDTH-1:0]      from_here;
+    logic [SUM_WIDTH-1:0]      leading;
+    logic [SUM_WIDTH+7:0]      padded;
     logic [EXPONENT_WIDTH-1:0] exponent;
     logic [7:0]                fraction;
+    from_here = value;
+    for (int span = 1; span < SUM_WIDTH; span *= 2) begin
+      from_here = from_here | (from_here >> span);
+    end
+    leading  = from_here & ~(from_here >> 1);
+    padded   = {value, 8'd0};
     exponent = '0;
+    fraction = '0;
     for (int i = 1; i < SUM_WIDTH; i++) begin
-      if (value[i]) begin
-        exponent = EXPONENT_WIDTH'(i);
+      if (leading[i]) begin
+        exponent = exponent | EXPONENT_WIDTH'(i);
+        fraction = fraction | padded[i+7 -: 8];
       end
     end
-    fraction = 8'({value, 8'd0} >> exponent);
     return {exponent, fraction};
   endfunction
 

@@ -224,6 +224,6 @@ module read_network (
   end
 
   // Port 0 never serves a write and a fine read in the same cycle
-  assert property (@(posedge clk) !(cap_we && (fine_p_read || fine_t_read)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(cap_we && (fine_p_read || fine_t_read)));
 
 endmodule

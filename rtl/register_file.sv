@@ -303,13 +303,13 @@ module register_file #(
 
   // Bus checks
   error_second_follows_first: assert property (
-    @(posedge hclk) error_second |-> $past(error_first));
+    @(posedge hclk) disable iff (!ahb_hresetn) error_second |-> $past(error_first));
 
   no_write_on_error: assert property (
-    @(posedge hclk) error_first |-> ~write_pending);
+    @(posedge hclk) disable iff (!ahb_hresetn) error_first |-> ~write_pending);
 
   one_read_select: assert property (
-    @(posedge hclk) $onehot0({id_select, ctrl_select, status_select, irq_status_select, carrier_select,
+    @(posedge hclk) disable iff (!ahb_hresetn) $onehot0({id_select, ctrl_select, status_select, irq_status_select, carrier_select,
                               scale_select, floor_select, last_select, errors_select, coef_select,
                               block_select}));
 
