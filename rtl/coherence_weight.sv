@@ -101,6 +101,7 @@ module coherence_weight #(
       step <= '0;
     end else if (abort) begin
       state <= IDLE;
+      step <= '0;
     end else begin
       case (state)
         IDLE: begin

@@ -443,6 +443,9 @@ module motion_fit #(
       blk_post_valid <= 1'b0;
     end else if (abort) begin
       state <= IDLE;
+      step <= '0;
+      pass <= PASS_DETERMINANT;
+      negate <= 1'b0;
       sequence_number <= '0;
       blk_post_valid <= 1'b0;
     end else begin

@@ -88,6 +88,7 @@ module phase_cordic #(
       iteration <= '0;
     end else if (abort) begin
       state <= IDLE;
+      iteration <= '0;
     end else begin
       case (state)
         IDLE: begin
