@@ -263,10 +263,10 @@ module block_sequencer #(
   turnaround_check : assert property (turnaround_bound);
 
   // The final merge finds the fine channel free
-  assert property (@(posedge clk) disable iff (abort) final_merge |-> !fine_slot && !fine_loaded);
+  assert property (@(posedge clk) disable iff (abort || !rst_n) final_merge |-> !fine_slot && !fine_loaded);
 
   // A ping ends only while the sequencer is idle, and is done only once finished
-  assert property (@(posedge clk) disable iff (abort) ping_end |-> ping_state == IDLE);
-  assert property (@(posedge clk) disable iff (abort) ping_done |-> ping_state == FINISH);
+  assert property (@(posedge clk) disable iff (abort || !rst_n) ping_end |-> ping_state == IDLE);
+  assert property (@(posedge clk) disable iff (abort || !rst_n) ping_done |-> ping_state == FINISH);
 
 endmodule

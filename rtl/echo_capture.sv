@@ -93,7 +93,10 @@ module echo_capture (
   // Gate the capture registers
   // The enable takes echo_tvalid from the port so that the gate stays closed
   // while the stream idles. That input path ends at the gate's early clock.
-  assign capture_enable = take | beat_valid | cap_we | (in_ping & (ping_done | abort));
+  // Run the clock in reset too, so that the registers behind the gate take
+  // their reset on a clock edge. A two-state simulator starts the reset
+  // synchronizer at 0 and sees no falling edge of the reset.
+  assign capture_enable = ~rst_n | take | beat_valid | cap_we | (in_ping & (ping_done | abort));
 
   mnav_clock_gate u_capture_gate (
     .clk         (clk),

@@ -165,7 +165,10 @@ module motion_fit #(
   // Gate the fit clock
   // Run the clock in idle too while abort clears a nonzero sequence number,
   // because the counter sits behind the gate.
-  assign fit_enable = (state != IDLE) || ping_start || (abort && sequence_number != '0);
+  // Run it in reset too, so that the registers behind the gate take their
+  // reset on a clock edge. A two-state simulator starts the reset
+  // synchronizer at 0 and sees no falling edge of the reset.
+  assign fit_enable = !rst_n || (state != IDLE) || ping_start || (abort && sequence_number != '0);
 
   mnav_clock_gate u_clock_gate (
     .clk         (clk),

@@ -19,9 +19,12 @@ module result_stream (
   logic [2:0][31:0] later_words;
 
   // Gate the result clock
+  // Run the clock in reset too, so that the registers behind the gate take
+  // their reset on a clock edge. A two-state simulator starts the reset
+  // synchronizer at 0 and sees no falling edge of the reset.
   mnav_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (pkt_post_valid | result_tvalid),
+    .enable      (~rst_n | pkt_post_valid | result_tvalid),
     .test_enable (scan_en),
     .gclk        (result_clk)
   );
