@@ -35,15 +35,15 @@ module envelope #(
   assign next_t        = magnitude(sample_t);
 
   // Register P and three times P for the lanes' radix-4 digits
-  // Each copy feeds one lane, so that no register drives the whole row of
-  // lanes. The copies hold equal values and rely on synthesis keeping equal
-  // registers apart.
+  // Keep one copy for each lane, placed by its lane: a single register over
+  // the whole row of lanes was the latest placed path. The copies are equal
+  // and rely on synthesis keeping equal registers apart.
   always_ff @(posedge clk) begin
     env_p        <= {COPIES{next_p}};
     env_p_triple <= {COPIES{next_p_triple}};
   end
 
-  // Register T for the relay, the first lane and the squarer
+  // Register T for the relay, the lane at its head and the squarer
   always_ff @(posedge clk) begin
     env_t        <= next_t;
     env_t_lane   <= next_t;

@@ -46,9 +46,8 @@ module lag_array #(
   logic final_partial;
   logic final_sum;
 
-  // Lane controls, one copy a lane for each sum
-  logic [LAG_LANES-1:0] accumulate_c;
-  logic [LAG_LANES-1:0] accumulate_v;
+  // Keep a restart flag for each sum of each lane, beside the sum that it
+  // clears: a single flag across the row of lanes was the latest placed path.
   logic [LAG_LANES-1:0] restart_c;
   logic [LAG_LANES-1:0] restart_v;
 
@@ -62,8 +61,6 @@ module lag_array #(
       final_env     <= 1'b0;
       final_partial <= 1'b0;
       final_sum     <= 1'b0;
-      accumulate_c  <= '0;
-      accumulate_v  <= '0;
       restart_c     <= '0;
       restart_v     <= '0;
     end else if (abort) begin
@@ -75,8 +72,6 @@ module lag_array #(
       final_env     <= 1'b0;
       final_partial <= 1'b0;
       final_sum     <= 1'b0;
-      accumulate_c  <= '0;
-      accumulate_v  <= '0;
       restart_c     <= '0;
       restart_v     <= '0;
     end else begin
@@ -88,17 +83,18 @@ module lag_array #(
       final_env     <= coarse_sample_final;
       final_partial <= final_env;
       final_sum     <= final_partial;
-      accumulate_c  <= {LAG_LANES{valid_env}};
-      accumulate_v  <= {LAG_LANES{valid_env}};
       restart_c     <= {LAG_LANES{valid_env && !valid_partial}};
       restart_v     <= {LAG_LANES{valid_env && !valid_partial}};
     end
   end
 
   // Gate the array while a pass or its search is in flight
+  // Run the clock in reset too, so that the registers behind the gate take
+  // their reset on a clock edge. A two-state simulator starts the reset
+  // synchronizer at 0 and sees no falling edge of the reset.
   mnav_clock_gate u_gate (
     .clk         (clk),
-    .enable      (coarse_sample_slot || slot_env || slot_partial || valid_sum || peak_active || (abort && sweep_open)),
+    .enable      (!rst_n || coarse_sample_slot || slot_env || slot_partial || valid_sum || peak_active || (abort && sweep_open)),
     .test_enable (scan_en),
     .gclk        (lag_clk)
   );
@@ -130,11 +126,14 @@ module lag_array #(
   end
 
   // Shift T and its square along the lanes
+  // Pass T on through a relay and give each lane a tap of its own, so that
+  // no register drives both the digits of a lane and the next stage.
   for (genvar k = 1; k < LAG_LANES; k++) begin : g_chain
     always_ff @(posedge lag_clk) begin
       t_tap[k]      <= t_relay[k-1];
       square_tap[k] <= square_tap[k-1];
     end
+
     if (k < LAG_LANES - 1) begin : g_relay
       always_ff @(posedge lag_clk) begin
         t_relay[k] <= t_relay[k-1];
@@ -156,8 +155,7 @@ module lag_array #(
       .env_p_triple (env_p_triple[j]),
       .env_t        (t_tap[LAG_LANES-1-j]),
       .square_t     (square_tap[LAG_LANES-1-j]),
-      .accumulate_c (accumulate_c[j]),
-      .accumulate_v (accumulate_v[j]),
+      .accumulate   (valid_partial),
       .restart_c    (restart_c[j]),
       .restart_v    (restart_v[j]),
       .shift        (shift && j >= FAST_LANES - 1),
@@ -189,5 +187,9 @@ module lag_array #(
 
   // Sums move down only between passes
   assert property (@(posedge clk) disable iff (abort) !(shift && valid_partial));
+
+  // Each restart flag marks the first sample of a pass
+  assert property (@(posedge clk) disable iff (!rst_n)
+    restart_c == {LAG_LANES{valid_partial && !valid_sum}} && restart_v == restart_c);
 
 endmodule

@@ -23,6 +23,8 @@ module peak_search #(
 
   localparam int STEP_WIDTH = $clog2(LAG_LANES);
   localparam int EXPONENT_WIDTH = $clog2(SUM_WIDTH);
+  localparam int GROUPS = (SUM_WIDTH + 3) / 4;
+  localparam int GROUP_WIDTH = $clog2(GROUPS);
   localparam int LEVELS = $clog2(FAST_LANES + 1);
   localparam int LEAVES = 2 ** LEVELS;
   localparam logic signed [15:0] EMPTY_SCORE = 16'sh8000;
@@ -30,29 +32,27 @@ module peak_search #(
   localparam logic signed [5:0] FAST_FIRST_LAG = 6'(17 - FAST_LANES);
 
   // Leading-one exponent with the eight bits below it, zero padded
-  // Find the leading one by a prefix OR in doubling spans and pick its bits
-  // by a one-hot choice: a priority chain over all the bits and a shifter
-  // behind it were too slow for the wires from the lanes.
+  // Find the leading group of four bits, then the leading one in it. A single
+  // priority chain over all the bits left no time for the wires from the lanes.
   function automatic logic [EXPONENT_WIDTH+7:0] log_code(input logic [SUM_WIDTH-1:0] value);
-    logic [SUM_WIDTH-1:0]      from_here;
-    logic [SUM_WIDTH-1:0]      leading;
-    logic [SUM_WIDTH+7:0]      padded;
+    logic [GROUPS*4-1:0]       padded;
+    logic [GROUP_WIDTH-1:0]    group;
+    logic [3:1]                nibble;
+    logic [1:0]                position;
     logic [EXPONENT_WIDTH-1:0] exponent;
     logic [7:0]                fraction;
-    from_here = value;
-    for (int span = 1; span < SUM_WIDTH; span *= 2) begin
-      from_here = from_here | (from_here >> span);
-    end
-    leading  = from_here & ~(from_here >> 1);
-    padded   = {value, 8'd0};
-    exponent = '0;
-    fraction = '0;
-    for (int i = 1; i < SUM_WIDTH; i++) begin
-      if (leading[i]) begin
-        exponent = exponent | EXPONENT_WIDTH'(i);
-        fraction = fraction | padded[i+7 -: 8];
+    padded = (GROUPS*4)'(value);
+    group  = '0;
+    nibble = padded[3:1];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (padded[4*g +: 4] != 4'd0) begin
+        group  = GROUP_WIDTH'(g);
+        nibble = padded[4*g+1 +: 3];
       end
     end
+    position = nibble[3] ? 2'd3 : nibble[2] ? 2'd2 : nibble[1] ? 2'd1 : 2'd0;
+    exponent = EXPONENT_WIDTH'({group, position});
+    fraction = 8'({value, 8'd0} >> exponent);
     return {exponent, fraction};
   endfunction
 

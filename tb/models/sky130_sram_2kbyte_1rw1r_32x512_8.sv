@@ -17,8 +17,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Read data settles this long after the falling edge
-  localparam realtime READ_DELAY = 1.0ns;
+  // Read data settles this many nanoseconds after the falling edge
+  localparam int READ_DELAY = 1;
 
   logic [31:0] memory [0:511];
 
