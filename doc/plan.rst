@@ -1,0 +1,297 @@
+Beitbridge-MNAV plan
+====================
+
+Beitbridge-MNAV measures how far the vehicle has swayed and yawed between two
+pings of its synthetic-aperture sonar. Between pings the vehicle advances about
+half its receive array, so the six leading elements of one ping and the six
+trailing elements of the next lie at the same places. The block captures each
+ping's basebanded echoes into nine SRAMs, correlates the six overlapping
+element pairs in eight range blocks each, and fits the 48 block delays to a
+sway and a yaw for the image former.
+
+It is one flat block in sky130 with the sky130_fd_sc_hd library: about 38,000
+standard cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 85
+MHz, then closed again in a narrower outline. What the block does at its ports
+and registers, with the exact arithmetic, is specified in the interface
+document. This plan covers how it is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``echo_capture``
+     - clk
+     - Registered AXI4-Stream slave, tag check, sample counters, SRAM write
+       port, set roles
+   * - ``read_network``
+     - clk
+     - Both read channels: capture registers at the macros' data pins, set and
+       bank muxes, zero masking, the per-macro clock gates
+   * - ``envelope``
+     - clk
+     - Envelope of each coarse sample
+   * - ``lag_array``, ``lag_lane``
+     - clk
+     - Envelope broadcast, T shift chain, ``LAG_LANES`` multiply-accumulate
+       lanes and their scores
+   * - ``peak_search``
+     - clk
+     - Best score across lanes and passes, neighbours, interpolation
+   * - ``block_sequencer``
+     - clk
+     - Ping, pair, block and pass order, read addresses, turnaround
+   * - ``complex_correlator``
+     - clk
+     - Fine pass: cross product and both energies over 32 samples
+   * - ``phase_cordic``
+     - clk
+     - Iterative vectoring CORDIC
+   * - ``coherence_weight``
+     - clk
+     - Floor test and serial divider for the weight
+   * - ``motion_fit``
+     - clk
+     - Delay, weighted normal equations, 2 x 2 solve, packet
+   * - ``result_stream``
+     - clk
+     - Registered AXI4-Stream master for the packet
+   * - ``register_file``
+     - hclk
+     - AHB-Lite slave, configuration, coefficients, results, interrupt
+   * - ``fabric_bridge``
+     - both
+     - ENABLE and CORE_ACTIVE synchronizers, the two result handshakes
+   * - ``mnav_sram``, ``mnav_clock_gate``, ``mnav_sync``, ``mnav_reset_sync``
+     - both
+     - Wrappers for the SRAM, the sdlclkp clock gate and the synchronizers
+
+Cycle budget
+------------
+
+A coarse pass streams the T envelope through a chain of ``LAG_LANES``
+registers while the P envelope is broadcast to every lane, so a pass takes
+32 + ``LAG_LANES`` - 1 cycles and covers ``LAG_LANES`` lags. The 33 lags of a
+block need ``ceil(33 / LAG_LANES)`` passes. The fine pass of block n runs on the
+fine channel (port 0) while the coarse passes of block n + 1 run on the coarse
+channel (port 1), so a block costs one coarse sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAG_LANES``
+     - Passes x cycles
+     - Cycles a block
+     - Ping (48 blocks + tail)
+     - Required
+   * - 6
+     - 6 x 37
+     - 222
+     - about 11,000
+     - 12,500
+   * - 8
+     - 5 x 39
+     - 195
+     - about 9,900
+     - 11,500
+   * - 12
+     - 3 x 43
+     - 129
+     - about 6,500
+     - 10,000
+
+The tail is the back end of the last block and the 2 x 2 solve, about 300 to
+400 cycles.
+
+Turnaround
+~~~~~~~~~~
+
+The fine pass of a block starts from the coarse lag, so its first read must
+wait for the peak search. The specification bounds that wait at 10 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Last coarse read address at the macro (port 1)
+   * - 1
+     - Macro data captured at its pins
+   * - 2
+     - Set mux in the row's channel
+   * - 3
+     - Bank mux and broadcast register in the compute region
+   * - 4
+     - Envelope
+   * - 5, 6
+     - Two-stage multiplier
+   * - 7
+     - Accumulator
+   * - 8, 9
+     - Score, compare across lanes, merge with earlier passes
+   * - 10
+     - First fine read address (port 0)
+
+A concurrent assertion in ``block_sequencer`` holds this bound in every
+simulation, and a script measures it on the workload run.
+
+Memories
+--------
+
+Nine ``mnav_sram`` instances, ``u_sram_s{set}_b{bank}``, hold three sets of
+three banks. Port 0 (read-write) serves capture writes and fine reads, port 1
+(read) serves coarse reads. Capture never writes while a ping is processed, so
+port 0 is free for the fine channel then. Read data leaves the macro after the
+falling edge of its clock, so the capture register of each port sits at the
+macro's pins and the path has half a cycle. The Liberty view is typical only,
+so timing derates the macro by 10% at every corner.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 11.764 ns
+     - Setup at ss_100C_1v60, hold also at ff_n40C_1v95, 5% OCV, uncertainty
+       0.35 ns setup and 0.05 ns hold
+   * - ``hclk``
+     - 20.0 ns
+     - Asynchronous to ``clk``, same margins
+   * - both in ``shift``
+     - 40.0 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+Every register that the host sees is in the fabric domain, so AHB transfers take
+no wait states and a core reset alone keeps the configuration. The core reads
+the configuration as static values, ENABLE through a synchronizer, and posts
+its results through two four-phase handshakes. Every crossing and the core
+reset input are bounded by a maximum delay of one core period, without a hold
+check.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each domain. ``ahb_hresetn`` is released in step with
+``hclk``, used directly in the fabric domain and synchronized into the core.
+``test_mode`` bypasses every reset synchronizer, so the reset pins control
+every flip-flop in scan.
+
+Clock gating
+~~~~~~~~~~~~
+
+One gate for each unit group (capture, coarse read channel with the macros'
+clk1 pins, fine read channel's capture registers, lag array, fine path, fit,
+result) is instantiated through ``mnav_clock_gate`` and placed near the clock
+root. Each macro's clk0 has a gate of its own, enabled by a capture write to
+that macro or a fine read from it. In idle, with capture running and the rest
+at rest, only the trunk to the gates, the capture subtree and one macro's clk0
+for each beat toggle. Synthesis infers further gates for register enables.
+Every gate's test enable is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is replaced after the floorplan by its scan twin and stitched
+by location after global placement into eight chains. Each chain stays in one
+clock domain, so no lockup latch is needed, and the chains are shared between
+the domains in proportion to their flip-flops. No chain ends on the first stage
+of a synchronizer. The scan ports stand in the RTL, with outputs tied low, and
+are declared as inserted to the sign-off tool.
+
+Floorplan
+---------
+
+Utilization is the placed standard-cell area (logic, buffers, clock tree and
+taps, without fill or decap) over the core area that the macros leave free. The
+project's floorplan check measures it.
+
+At the first full pass, with an estimated 0.53 mm2 of cells, 40% gives 1.33
+mm2 of free area. With 2.56 mm2 of macros (nine of 683.1 x 416.54 um) the core
+is about 3.89 mm2, or 2,414 x 1,609 um at 1.5:1. The measured area replaces
+this estimate when the outline is frozen.
+
+The macros stand in three rows of three, one row for each bank and the three
+sets along each row. A channel of about 30 um separates the west column from
+the core edge, because the macros' port 0 pins face it, and it holds capture
+beside the echo pins. The columns are 60 um apart. Alternate rows are mirrored
+so that the coarse read pins of two rows share one channel, and each row's set
+mux sits in its coarse channel. Macros are flush with the core edge or at least
+14 um from it, because shorter rows get no tap.
+
+Region budget
+~~~~~~~~~~~~~
+
+Area is budgeted against the narrow outline, where it is tightest. The narrow
+revision takes an east strip that raises utilization from 40% to 46%: the free
+area falls to 0.53 / 0.46 = 1.15 mm2, so the core narrows to about 2,306 um and
+the strip is about 108 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Free area, narrow (mm2)
+     - Planned cells (mm2)
+     - Density
+   * - East region (about 107 x 1,250 um)
+     - Lanes, peak search, CORDIC, weight, fit, result stream
+     - 0.13
+     - 0.08
+     - 62%
+   * - Inner channels, east parts
+     - Complex correlator, the rest of the compute units
+     - 0.27
+     - 0.17
+     - 63%
+   * - Inner channels, west parts, and column gaps
+     - Set and bank muxes, capture registers, sequencer
+     - 0.40
+     - 0.10
+     - 25%
+   * - North channel
+     - Register file and bridge under the AHB pins
+     - 0.21
+     - 0.13
+     - 62%
+   * - West and south channels
+     - Capture, port 0 capture registers
+     - 0.13
+     - 0.05
+     - 38%
+
+No region is planned above 65% local density in the narrow revision. Channel
+mouths get soft blockages and the macros halos, set from the congestion map of
+the trial placement.
+
+Pins
+~~~~
+
+The echo stream, ``clk`` and ``rst_n`` are on the west edge, the AHB-Lite port,
+``hclk`` and ``irq`` on the north, the result stream on the east and the test
+ports on the south. No north or south pin lies in the eastern 15% of either
+revision's width, so every one lies west of 0.85 times the narrow width. In the
+narrow revision the east pins move in with the edge and keep their order; no
+other pin moves.
+
+Power grid
+----------
+
+The cells' met1 rails, met4 straps in the channels and the compute region, and
+met5 straps across the whole core, which join the macros' met4 rings. The met5
+straps are the block's supply pins (``vccd1``, ``vssd1``), because the top owns
+the rest of met5. Signals route on met1 to met4 only. The macros block met1 to
+met4 over their whole area, so every signal crosses the field through the
+channels.
+
+The static drop limit is 3% of the supply on each rail, 54 mV at 1.8 V, with 3
+mW counted for every SRAM. Nine SRAMs draw 27 mW, about 15 mA, and the standard
+cells add an estimated 10 to 20 mA at full load.
