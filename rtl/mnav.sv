@@ -88,7 +88,8 @@ module mnav #(
   logic [15:0]         cfg_carrier;
   logic [15:0]         cfg_scale;
   logic [31:0]         cfg_floor;
-  logic [47:0][31:0]   cfg_coef;
+  logic [5:0]          coef_index;
+  logic [31:0]         coef_word;
 
   assign abort = !enable_core;
 
@@ -461,7 +462,8 @@ module mnav #(
     .cfg_carrier       (cfg_carrier),
     .cfg_scale         (cfg_scale),
     .cfg_floor         (cfg_floor),
-    .cfg_coef          (cfg_coef),
+    .coef_index        (coef_index),
+    .coef_word         (coef_word),
     .blk_post_valid    (blk_post_valid),
     .blk_post_index    (blk_post_index),
     .blk_post_tau      (blk_post_tau),
@@ -543,7 +545,8 @@ module mnav #(
     .cfg_carrier   (cfg_carrier),
     .cfg_scale     (cfg_scale),
     .cfg_floor     (cfg_floor),
-    .cfg_coef      (cfg_coef),
+    .coef_index    (coef_index),
+    .coef_word     (coef_word),
     .core_active   (core_active),
     .core_in_reset (core_in_reset),
     .block_write   (block_write),

@@ -26,7 +26,8 @@ module motion_fit #(
   input  logic [15:0]                 cfg_carrier,
   input  logic [15:0]                 cfg_scale,
   input  logic [31:0]                 cfg_floor,
-  input  logic [47:0][31:0]           cfg_coef,
+  output logic [5:0]                  coef_index,
+  input  logic [31:0]                 coef_word,
 
   output logic                        blk_post_valid,
   output logic [5:0]                  blk_post_index,
@@ -111,7 +112,6 @@ module motion_fit #(
 
   logic [5:0] index;
   logic signed [13:0] delay;
-  logic [63:0][31:0] coefficient_table;
   logic [31:0] coefficient;
   logic signed [15:0] gain_sway;
   logic signed [15:0] gain_yaw;
@@ -211,9 +211,8 @@ module motion_fit #(
   );
 
   // Select the block coefficients
-  // Pad the table to 64 words, so that no index reads past its end.
-  assign coefficient_table = {{16{32'h0}}, cfg_coef};
-  assign coefficient = coefficient_table[index];
+  assign coef_index = index;
+  assign coefficient = coef_word;
   assign gain_sway = coefficient[15:0];
   assign gain_yaw = coefficient[31:16];
 

@@ -22,7 +22,8 @@ module register_file #(
   output logic [15:0]       cfg_carrier,
   output logic [15:0]       cfg_scale,
   output logic [31:0]       cfg_floor,
-  output logic [47:0][31:0] cfg_coef,
+  input  logic [5:0]        coef_index,
+  output logic [31:0]       coef_word,
 
   input  logic              core_active,
   input  logic              core_in_reset,
@@ -34,6 +35,9 @@ module register_file #(
   input  logic [3:0][31:0]  packet_words,
   input  logic [2:0]        packet_errors
 );
+
+  // Coefficient table
+  logic [47:0][31:0] cfg_coef;
 
   localparam int BLOCKS = 48;
   localparam int WORD_BITS = 10;
@@ -62,7 +66,7 @@ module register_file #(
   // Address phase
   logic                 take;
   logic [WORD_BITS-1:0] word;
-  logic                 coef_word;
+  logic                 coef_target;
   logic                 malformed;
   logic                 locked_target;
   logic                 enable_next;
@@ -107,13 +111,13 @@ module register_file #(
   assign take = ahb_hsel & ahb_hready & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ));
   assign word = ahb_haddr[11:2];
 
-  assign coef_word = (word[9:6] == PAGE_COEF) & (word[5:0] < 6'(BLOCKS));
+  assign coef_target = (word[9:6] == PAGE_COEF) & (word[5:0] < 6'(BLOCKS));
 
   // Refuse other sizes, unaligned addresses and locked writes
   // A CTRL write still in its data phase counts with its new ENABLE, so a
   // configuration write that directly follows the enabling write is refused.
   assign malformed = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00);
-  assign locked_target = (word == WORD_CARRIER) | (word == WORD_SCALE) | (word == WORD_FLOOR) | coef_word;
+  assign locked_target = (word == WORD_CARRIER) | (word == WORD_SCALE) | (word == WORD_FLOOR) | coef_target;
   assign enable_next = (write_pending & (write_word == WORD_CTRL)) ? ahb_hwdata[0] : ctrl_enable;
   assign refuse = malformed | (ahb_hwrite & locked_target & (enable_next | core_active));
 
@@ -300,6 +304,12 @@ module register_file #(
   end
 
   assign irq = irq_enable & |irq_status;
+
+  // Select the coefficients of the fit's block
+  // The word is picked here, beside the table, so that only one word and its
+  // index run to the compute region. The core's index selects static
+  // registers, so the path stays a static crossing.
+  assign coef_word = (coef_index < 6'(BLOCKS)) ? cfg_coef[coef_index] : '0;
 
   // Bus checks
   error_second_follows_first: assert property (
