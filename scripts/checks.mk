@@ -1,0 +1,51 @@
+# Project checks
+
+# The prerequisites need BUILD, SYNTH_DIR and DESIGN from the root Makefile,
+# so include this file after them.
+CHECKS_DIR := build/checks
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+.PHONY: check-turnaround check-turnaround-bad check-four-state check-four-state-netlist check-four-state-bad \
+    check-scan check-scan-bad
+
+# Run a check that must fail, and fail unless it does for the reason given: $(call expect_failure,COMMAND,LOG,REASON)
+expect_failure = mkdir -p $(dir $(2)); \
+    if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed a bad input"; exit 1; fi; \
+    cat $(2); \
+    grep -q "$(3)" $(2) || { echo "$@: the check failed, but not on '$(3)'"; exit 1; }; \
+    echo "$@: failed as expected"
+
+# Fine pass turnaround on the workload trace
+check-turnaround:
+	scripts/turnaround_check.py --work $(CHECKS_DIR)/turnaround
+
+check-turnaround-bad:
+	@$(call expect_failure,scripts/turnaround_check.py --vcd tests/cases/turnaround_late.vcd,$(CHECKS_DIR)/turnaround_bad.log,block 1: 11 cycles)
+
+# No unknown control output after the resets, on the RTL and the synthesized netlist
+four_state_run = scripts/four_state_check.py --list $(FOUR_STATE_DIR)/$(1).f \
+    --simulate "$(call simulate_threads,$(FOUR_STATE_DIR)/$(1).f,four_state_reset_tb,1,2)"
+
+check-four-state:
+	$(call four_state_run,rtl)
+
+check-four-state-netlist: $(SYNTH_DIR)/$(DESIGN).v
+	$(call four_state_run,netlist) --netlist $<
+
+four_state_bad_run = $(call four_state_run,bad) --sources tests/cases/four_state_unreset_irq.sv
+
+check-four-state-bad:
+	@$(call expect_failure,$(four_state_bad_run),$(FOUR_STATE_DIR)/bad_run.log,irq is x)
+
+# Scan shift through every chain of the stitched netlist
+scan_run = flow/checks/scan_shift_check.py --netlist $(2) --list $(SCAN_DIR)/$(1).f \
+    --simulate "$(call simulate_threads,$(SCAN_DIR)/$(1).f,scan_shift_tb,1,2)"
+
+check-scan: $(BUILD)/6_scan_stitch.odb
+	$(call scan_run,stitched,$(BUILD)/6_scan_stitch.v)
+
+scan_bad_run = $(call scan_run,bad,tests/cases/scan_stuck_chain.v)
+
+check-scan-bad:
+	@$(call expect_failure,$(scan_bad_run),$(SCAN_DIR)/bad_run.log,chain 3: does not flush)
