@@ -4,7 +4,7 @@
 lassign $argv netlist work_dir
 set rtl_files [lrange $argv 2 end]
 source flow/settings.tcl
-set synth_dir build/$design/synth
+set synth_dir $build_root/synth
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with every input one folder below.

@@ -14,6 +14,9 @@ route = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/n
 # Simulator: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# Simulator on a few threads: $(call simulate_threads,FILE_LIST,TOP,SEED,THREADS)
+simulate_threads = $(call simulate,$(1),$(2),$(3)) --threads $(4) --build-threads $(4)
+
 # Equivalence of a netlist to the RTL: $(call prove,NETLIST,WORK_DIR,RTL_FILES)
 prove = tclsh tools/equiv.tcl $(1) $(2) $(3)
 
