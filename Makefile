@@ -3,10 +3,14 @@
 DESIGN := mnav
 REVISION ?= base
 THREADS := 8
-BUILD := build/$(DESIGN)$(if $(filter narrow,$(REVISION)),/narrow)
-SYNTH_DIR := build/$(DESIGN)/synth
-VIEWS := build/$(DESIGN)/views
+
+# A build tree of your own: make BUILD_ROOT=build/NAME
+BUILD_ROOT ?= build/$(DESIGN)
+BUILD := $(BUILD_ROOT)$(if $(filter narrow,$(REVISION)),/narrow)
+SYNTH_DIR := $(BUILD_ROOT)/synth
+VIEWS := $(BUILD_ROOT)/views
 export REVISION
+export BUILD_ROOT
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
@@ -20,8 +24,8 @@ KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kb
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PICTURE := doc/mnav_placed.png
 
-.PHONY: all flow ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad \
-    timing picture views synth clean versions FORCE
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad \
+    timing stage-summary congestion-map signoff signoff-timing picture views synth clean versions FORCE
 .DELETE_ON_ERROR:
 
 # One step at a time: each runs on 8 threads, and the machine is shared.
@@ -57,7 +61,8 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Layout stages, each from the checkpoint before it
-STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place
+STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place 8_place_repair \
+    9_cts 10_global_route 11_detail_route 12_final 13_eco
 2_floorplan_script := flow/floorplan.tcl
 2_floorplan_input := $(SYNTH_DIR)/$(DESIGN).v $(SRAM_VIEWS)
 3_pdn_script := flow/pdn.tcl
@@ -70,6 +75,18 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 6_scan_stitch_input := $(BUILD)/5_global_place.odb $(SDC)
 7_detail_place_script := flow/detail_place.tcl
 7_detail_place_input := $(BUILD)/6_scan_stitch.odb $(SDC)
+8_place_repair_script := flow/place_repair.tcl
+8_place_repair_input := $(BUILD)/7_detail_place.odb $(SDC)
+9_cts_script := flow/cts.tcl
+9_cts_input := $(BUILD)/8_place_repair.odb $(SDC)
+10_global_route_script := flow/global_route.tcl
+10_global_route_input := $(BUILD)/9_cts.odb $(SDC)
+11_detail_route_script := flow/detail_route.tcl
+11_detail_route_input := $(BUILD)/10_global_route.odb $(SDC)
+12_final_script := flow/final.tcl
+12_final_input := $(BUILD)/11_detail_route.odb $(SDC)
+13_eco_script := flow/eco.tcl
+13_eco_input := $(BUILD)/12_final.odb $(SDC)
 
 define layout_stage
 $(eval $(call stamp,$(BUILD)/hash/$(1).sha,$($(1)_script) $(COMMON) $($(1)_input)))
@@ -84,12 +101,52 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 flow: $(BUILD)/7_detail_place.odb
 
-# Placed timing at the slow corner, one report a mode
-$(BUILD)/reports/timing_%.rpt: $(BUILD)/7_detail_place.odb flow/timing.tcl constraints/mnav_%.sdc $(COMMON)
-	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	@MODE=$* STAGE=7_detail_place $(call route,flow/timing.tcl,$(BUILD)/logs/timing_$*.log)
+# Routed layout and its GDS
+# The ECO stage runs only when asked, on sign-off's parasitics:
+# make eco ECO_PARASITICS=build/signoff/mnav/parasitics, then
+# make gds FINAL_STAGE=13_eco.
+FINAL_STAGE ?= 12_final
+export ECO_PARASITICS
+layout: $(BUILD)/$(DESIGN).gds
+eco: $(BUILD)/13_eco.odb
+
+$(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb FORCE
+	@cmp -s $(BUILD)/$(FINAL_STAGE).def $@ || { cp $(BUILD)/$(FINAL_STAGE).def $@; echo "layout: final.def from $(FINAL_STAGE)"; }
+
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+gds: $(BUILD)/$(DESIGN).gds
+$(BUILD)/$(DESIGN).gds: $(BUILD)/final.def flow/gds.py
+	@start=$$(date +%s); \
+	klayout -zz -rd DEF=$(BUILD)/final.def -rd OUT=$@ -rd LYT=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd LEFS="$(abspath $(LAYOUT_LEFS))" -rd GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" \
+	    -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }; \
+	echo "flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+	@ls -l $@
+
+# Congestion map of the last global route, also of one that overflowed
+congestion-map:
+	python3 flow/congestion_map.py $(BUILD)/reports/congestion.rpt $(BUILD)/9_cts.def \
+	    $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(BUILD)/reports/congestion.png
+
+# Timing of one stage, one report a mode: make timing TIMING_STAGE=9_cts
+TIMING_STAGE ?= 7_detail_place
+$(BUILD)/reports/$(TIMING_STAGE)/%.rpt: $(BUILD)/$(TIMING_STAGE).odb flow/timing.tcl constraints/mnav_%.sdc $(COMMON)
+	@mkdir -p $(BUILD)/reports/$(TIMING_STAGE) $(BUILD)/logs
+	@MODE=$* STAGE=$(TIMING_STAGE) $(call route,flow/timing.tcl,$(BUILD)/logs/timing_$(TIMING_STAGE)_$*.log)
 	@head -1 $@
-timing: $(BUILD)/reports/timing_func.rpt $(BUILD)/reports/timing_shift.rpt
+timing: $(BUILD)/reports/$(TIMING_STAGE)/func.rpt $(BUILD)/reports/$(TIMING_STAGE)/shift.rpt
+
+# The lines of each stage's log that the run records take
+stage-summary:
+	@for stage in $(STAGES); do \
+	    log=$(BUILD)/logs/$$stage.log; [ -f $$log ] || continue; \
+	    echo "$$stage:"; \
+	    grep -h "^timing: \|^Design area\|^Total  \|GRT-0116\|violations left\|router violations\|^check\|^cts: [0-9]" $$log | sed 's/^/  /'; \
+	done
+	@grep -h "took" $(BUILD)/logs/times.txt | tail -20
 
 # Floorplan and scan check of the placed design
 check-floorplan: $(BUILD)/7_detail_place.odb
@@ -106,11 +163,13 @@ check-floorplan-bad: $(BUILD)/3_pdn.odb
 	@grep -q "^check pin_sides.*FAIL" $(BUILD)/logs/check_floorplan_bad.log && grep -q "^check orientation.*FAIL" $(BUILD)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
-# Placed layout picture
+# Layout picture, of the placement until a routed layout stands:
+# make picture PICTURE_STAGE=12_final PICTURE=doc/mnav_routed.png
+PICTURE_STAGE ?= 7_detail_place
 picture: $(PICTURE)
-$(PICTURE): $(BUILD)/7_detail_place.odb flow/picture.tcl
+$(PICTURE): $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
 	@mkdir -p $(BUILD)/logs
-	PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE_PNG=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -no_init -log $(BUILD)/logs/picture.log flow/picture.tcl > /dev/null
 	convert $(BUILD)/picture.png -resize 1000x -colors 64 $@
 	@ls -l $@
@@ -121,7 +180,7 @@ $(PICTURE): $(BUILD)/7_detail_place.odb flow/picture.tcl
 ci: ci-place ci-equiv ci-early
 
 ci-place:
-	rm -rf build/$(DESIGN)
+	rm -rf $(BUILD_ROOT)
 	$(MAKE) $(BUILD)/6_scan_stitch.odb
 	$(MAKE) ci-checks
 
@@ -144,6 +203,15 @@ ci-equiv: $(BUILD)/6_scan_stitch.odb
 
 ci-early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/mnav.toml --early $(BUILD)/6_scan_stitch.def
+
+# Sign-off of the routed layout
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter narrow,$(REVISION)),_narrow).toml
+signoff: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT)
+
+# Timing groups alone, between layouts, in a folder of the build's own
+signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --only slack,electrical,clocks --out $(BUILD)/so_timing
 
 versions:
 	@$(TOOL_VERSIONS)

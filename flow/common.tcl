@@ -11,11 +11,23 @@ proc read_views {} {
     read_liberty $::sram_lib
 }
 
-proc load_checkpoint {stage} {
-    read_liberty $::slow_lib
-    read_liberty $::sram_lib
+# Read a checkpoint with the slow corner alone, or with both corners for
+# hold. The SRAM has a typical view only, which serves both corners and
+# which the SDC derates.
+proc load_checkpoint {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        read_liberty $::slow_lib
+        read_liberty $::sram_lib
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_liberty -corner $corner [set ::${corner}_lib]
+            read_liberty -corner $corner $::sram_lib
+        }
+    }
+    set ::loaded_corners $corners
     read_db $::build_dir/$stage.odb
-    puts "flow: loaded $stage"
+    puts "flow: loaded $stage ([join $corners { and }] corner)"
 }
 
 proc save_checkpoint {stage} {
@@ -25,13 +37,37 @@ proc save_checkpoint {stage} {
     puts "flow: wrote $stage"
 }
 
-# The flow times the functional mode with the test controls free, so that
-# repair sees the scan paths and the scan enable network as well.
+# The flow times the functional mode with the scan enable free, so that
+# repair sees the scan paths and the scan enable network as well. Test mode
+# stays low: freed, it opens the reset bypass from ahb_hresetn into the core
+# domain, a path that neither mode times, since shift holds both resets.
 proc read_flow_constraints {} {
     read_sdc $::sdc_func
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    unset_case_analysis [get_ports scan_en]
+    # The scan enable is constant in both modes, so its own paths are left
+    # untimed; repair_design still builds its tree under the fanout limit.
+    set_false_path -from [get_ports scan_en]
     source $::rc_script
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Setup at the slow corner and hold at the fast one where it is loaded,
+# with the worst paths, into a report
+proc report_stage_timing {name} {
+    set setup_corner [expr {$::loaded_corners eq "slow" ? {} : {-corner slow}}]
+    set hold_corner [expr {$::loaded_corners eq "slow" ? {} : {-corner fast}}]
+    set hold_name [expr {$::loaded_corners eq "slow" ? "ss_100C_1v60" : "ff_n40C_1v95"}]
+    set summary [format "timing: %s setup WNS %.3f ns, TNS %.3f ns at ss_100C_1v60, worst hold slack %.3f ns, hold TNS %.3f ns at %s" \
+        $name [expr {min([worst_slack -max {*}$setup_corner], 0.0)}] [total_negative_slack -max {*}$setup_corner] \
+        [worst_slack -min {*}$hold_corner] [total_negative_slack -min {*}$hold_corner] $hold_name]
+    puts $summary
+    set report $::build_dir/reports/$name.rpt
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    puts $channel $summary
+    close $channel
+    report_checks -path_delay max {*}$setup_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min {*}$hold_corner -group_path_count 3 -digits 3 >> $report
 }
 
 proc microns {dbu} {

@@ -2,7 +2,8 @@
 
 set design mnav
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build/$design"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : $build_root}]
 set threads 8
 
 # Kit views
@@ -11,6 +12,7 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/make_tracks.tcl
 set site unithd
@@ -20,7 +22,7 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_lef_kit $sram_dir/lef/$sram_master.lef
 set sram_lib_kit $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
-set views_dir build/$design/views
+set views_dir $build_root/views
 set sram_lef $views_dir/$sram_master.lef
 set sram_lib $views_dir/${sram_master}_TT_1p8V_25C.lib
 set sram_name_pattern {s(?:et\[)?(\d)\]?[._](?:g_)?b(?:ank\[)?(\d)}
@@ -50,7 +52,7 @@ set synth_dont_use [concat $dont_use {
 }]
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
 set tie_cell sky130_fd_sc_hd__conb_1
-set synth_netlist build/$design/synth/$design.v
+set synth_netlist $build_root/synth/$design.v
 set sdc_func constraints/mnav_func.sdc
 set sdc_shift constraints/mnav_shift.sdc
 
@@ -115,6 +117,54 @@ set inverter_pattern {__(clk)?inv_|__bufinv_|__clkinvlp_}
 set sdc_channel [open $sdc_func]
 regexp {set fabric_scan_chains (\d+)} [read $sdc_channel] -> fabric_scan_chains
 close $sdc_channel
+
+# Parasitics and clocks that each stage is timed with
+set stage_timing {
+    7_detail_place {placement ideal}
+    8_place_repair {placement ideal}
+    9_cts {placement propagated}
+    10_global_route {global_routing propagated}
+    11_detail_route {extraction propagated}
+    12_final {extraction propagated}
+    13_eco {extraction propagated}
+}
+
+# Placement repair
+set place_setup_margin 0.0
+
+# Clock tree
+# The unit gates and the per-macro port 0 gates are the RTL's own, each an
+# sdlclkp named u_cell inside its wrapper.
+set unit_gate_pattern {u_*.u_cell}
+set unit_gate_columns 3
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew 0.25
+# Sign-off holds register clock pins to 150 ps at the typical corner, and the
+# tree is built at the slow corner, whose edges are slower.
+set cts_max_sink_slew 0.2
+set cts_small_clock_buffer sky130_fd_sc_hd__clkbuf_2
+set cts_small_clock_sinks 10
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1
+
+# Global route
+# Capacity is cut on the lower layers, where pin access crowds, and only in
+# the global route step, because the placer reads the same adjustments and
+# spreads cells by them.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 100
+set grt_setup_margin 0.0
+set grt_hold_margin 0.05
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Detailed route and finish
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # Narrow revision
 # The strip taken off the east edge is sized so that the free area shrinks by

@@ -1,26 +1,26 @@
-# Placed timing of one mode
+# Timing of one mode at one stage
 
 source flow/common.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
-load_checkpoint $stage
+lassign [dict get $stage_timing $stage] parasitics clocks
+
+# Both corners once the tree stands, since hold is judged at the fast one
+if {$clocks eq "propagated"} {
+    load_checkpoint $stage {slow fast}
+    set ::clock_tree_built 1
+} else {
+    load_checkpoint $stage
+}
 read_sdc [set sdc_$mode]
 source $rc_script
-estimate_parasitics -placement
+switch $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extraction { extract_parasitics -ext_model_file $rc_rules -for_timing }
+}
+puts "timing: $stage $mode, $parasitics parasitics, $clocks clocks"
 
-set report $build_dir/reports/timing_$mode.rpt
-file mkdir [file dirname $report]
-set worst [worst_slack -max]
-set total [total_negative_slack -max]
-set hold [worst_slack -min]
-set summary [format "timing: %s %s at ss_100C_1v60, WNS %.3f ns, TNS %.3f ns, worst setup slack %.3f ns, hold %.3f ns" \
-    $stage $mode [expr {min($worst, 0.0)}] $total $worst $hold]
-puts $summary
-
-set channel [open $report w]
-puts $channel $summary
-close $channel
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
-report_tns >> $report
-report_wns >> $report
+report_stage_timing $stage/$mode
+report_tns >> $build_dir/reports/$stage/$mode.rpt
+report_wns >> $build_dir/reports/$stage/$mode.rpt

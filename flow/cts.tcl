@@ -1,0 +1,98 @@
+# Clock tree
+
+source flow/common.tcl
+load_checkpoint 8_place_repair {slow fast}
+read_flow_constraints
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Unit clock gates
+set unit_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && \
+        [string match $unit_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend unit_gates $inst
+    }
+}
+puts "cts: [llength $unit_gates] unit clock gates"
+
+# Move the unit gates beside the clock pin
+# They sit in a block of rows just inside the core from the pin, so that the
+# trunk up to them is short and only it runs while the units rest.
+set pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set gate_width [[[lindex $unit_gates 0] getMaster] getWidth]
+set gate_height [[[lindex $unit_gates 0] getMaster] getHeight]
+set rows [expr {int(ceil(double([llength $unit_gates]) / $unit_gate_columns))}]
+set first_y [expr {[$pin_box yMin] - ($rows * $gate_height) / 2}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
+    set x [expr {[$core xMin] + ($index % $unit_gate_columns) * $gate_width}]
+    set y [expr {$first_y + ($index / $unit_gate_columns) * $gate_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+puts [format "cts: unit gates placed from %.2f um up beside the clk pin" [microns $first_y]]
+
+# Buffer the small gated clocks
+# The builder leaves a clock net of ten sinks or fewer unbuffered, which
+# sign-off fails as a clock without a tree. Each such net gets one buffer,
+# kept through the build, so that the tree is balanced with it in place.
+set buffered 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match *sdlclkp* [$master getName]]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [[$iterm getInst] getMaster]
+        if {[$load isBlock] || [[$iterm getInst] findITerm SCD] ne "NULL"} { incr sinks }
+    }
+    if {$sinks == 0 || $sinks != $loads || $loads > $cts_small_clock_sinks} continue
+    set name [string map {\\ {} . _ \[ _ \] _} [$net getName]]
+    set buffer [insert_buffer -buffer_cell $cts_small_clock_buffer -net [$net getName] \
+        -buffer_name clock_leaf_$name -net_name clock_leaf_$name]
+    set_dont_touch $buffer
+    incr buffered
+}
+puts "cts: $buffered small gated clocks buffered"
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
+# Build the trees
+# The builder spends skew on timing unless a limit bounds it, and sign-off
+# holds port registers to 300 ps of the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+report_cts
+
+# Time against the tree
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_stage_timing 9_cts_before
+report_clock_skew -digits 3
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup -setup_margin $cts_setup_margin
+puts "cts: setup repaired"
+repair_timing -hold -hold_margin $cts_hold_margin
+puts "cts: hold repaired"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 3
+report_stage_timing 9_cts
+
+save_checkpoint 9_cts

@@ -1,0 +1,87 @@
+# Timing ECO on the routed layout
+
+source flow/common.tcl
+load_checkpoint 12_final {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics where a run left them, else extract
+set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
+if {$spef_dir ne "" && [file exists $spef_dir/ss_100C_1v60.spef]} {
+    read_spef -corner slow $spef_dir/ss_100C_1v60.spef
+    read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+    puts "eco: parasitics from $spef_dir"
+} else {
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+    puts "eco: parasitics extracted"
+}
+report_stage_timing 13_eco_before
+
+# Note where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair inside an incremental global route
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked around the legalizer, so that the routed
+# neighbourhood keeps its wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched $net 1
+        }
+    }
+}
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $locked] cells held, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the touched nets and repair their antennas
+set drc_report $build_dir/reports/eco_drc.rpt
+file mkdir [file dirname $drc_report]
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+puts "eco: [check_antennas] antenna violations left"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+save_checkpoint 13_eco
+
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_design_area
+report_stage_timing 13_eco

@@ -1,0 +1,45 @@
+# Global route
+
+source flow/common.tcl
+load_checkpoint 9_cts {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use
+
+# Cut capacity on the lower layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, failing on any overflow
+set congestion_report $build_dir/reports/congestion.rpt
+file mkdir [file dirname $congestion_report]
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $congestion_report -verbose
+puts "global_route: routed without overflow"
+
+estimate_parasitics -global_routing
+report_stage_timing 10_global_route_before
+
+# Repair timing on the global routes
+# Repairs run inside an incremental session, so that only the nets they
+# touch are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $grt_hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+puts "global_route: repairs routed again"
+
+# Repair antennas on the global routes
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+puts "global_route: [check_antennas] antenna violations left"
+
+estimate_parasitics -global_routing
+report_design_area
+report_stage_timing 10_global_route
+
+save_checkpoint 10_global_route
