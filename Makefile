@@ -25,7 +25,7 @@ SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sra
 PICTURE := doc/mnav_placed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad \
-    timing stage-summary congestion-map signoff signoff-timing picture views synth clean versions FORCE
+    timing stage-summary congestion-map signoff signoff-timing picture views synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
 # One step at a time: each runs on 8 threads, and the machine is shared.
@@ -213,6 +213,15 @@ signoff: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
 signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --only slack,electrical,clocks --out $(BUILD)/so_timing
 
+# The test command: model, RTL and bench sign-off groups, the flow through
+# scan stitching with its checks, and the project's own checks
+test:
+	python3 model/test_model.py
+	signoff run signoff/mnav.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	$(MAKE) ci
+	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
+	    check-four-state-bad check-scan check-scan-bad
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -220,3 +229,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk
