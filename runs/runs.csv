@@ -1,0 +1,7 @@
+run,revision,rtl_commit,stage_reached,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cells,utilization_pct,record
+r01,base,5acf661,synthesis,,,,,,38926,,001-first-synthesis.rst
+r02,base,before b8437cd,7_detail_place,-2.781,-157.7,0.677,,,40838,39.0,002-first-placement.rst
+r03,base,274fbc9,7_detail_place,-1.382,-17.285,0.517,,,42082,39.2,002-first-placement.rst
+r04,base,c3c5ffc,7_detail_place,-0.463,-2.85,0.041,,,41842,39.2,002-first-placement.rst
+r05,base,c3c5ffc,10_global_route (failed),0.000,0.000,0.088,92983,,41842,41.0,003-routing-overflow.rst
+r06,narrow,c3c5ffc,10_global_route (failed),0.000,0.000,0.100,177000,,41842,45.9,003-routing-overflow.rst
