@@ -67,17 +67,24 @@ set utilization_narrow 46.0
 set sram_width 683.1
 set sram_height 416.54
 set west_channel 30.0
-set column_gap 60.0
-set south_channel 40.0
-set coarse_channel 114.0
-set fine_channel 114.0
+# The column gaps carry only the port 0 and port 1 address pins of the
+# macros beside them, so the field is packed west and the east region widened.
+set column_gap 24.0
+set south_channel 30.0
+# The inner channels are sized for the read network's wires, about 200 along
+# each channel, not for cells: at 73 um the fine channel overflowed with the
+# read network alone.
+set coarse_channel 100.0
+set fine_channel 100.0
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
 set channel_mouth 30.0
-# Bank 1 is mirrored so that its coarse read port (port 1, on the macro's top
-# edge) faces that of bank 0 across one channel.
-set bank_orient {R0 MX R0}
+# Banks 1 and 2 are mirrored so that all three coarse read ports (port 1, on
+# the macro's top edge) face the two inner channels, which open into the east
+# region where the lag lanes sit. With bank 2 upright its coarse port faced
+# north and drew the lanes into the north-west.
+set bank_orient {R0 MX MX}
 set tap_free_edge 14.0
 
 # Floorplan: pins
@@ -86,7 +93,9 @@ set pin_layer_horizontal met3
 set north_south_keepout 0.15
 set west_pin_pitch 5.44
 set east_pin_pitch 5.44
-set north_pin_span {400.0 1800.0}
+# The register file follows the motion fit into the north-east whatever the
+# AHB pins do, so they sit west, where their wires miss that corner's crowd.
+set north_pin_span {150.0 1100.0}
 set south_pin_span {150.0 1850.0}
 
 # Power grid
@@ -102,6 +111,11 @@ set strap_met5_pitch 27.2
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_density 0.60
+# The channels between the macro rows take the read network at about 15%
+# cell density, under a cap that keeps the compute units out of them but for
+# their east ends, which open into the east region.
+set channel_density 25
+set channel_open 150.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 
