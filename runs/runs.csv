@@ -5,3 +5,5 @@ r03,base,274fbc9,7_detail_place,-1.382,-17.285,0.517,,,42082,39.2,002-first-plac
 r04,base,c3c5ffc,7_detail_place,-0.463,-2.85,0.041,,,41842,39.2,002-first-placement.rst
 r05,base,c3c5ffc,10_global_route (failed),0.000,0.000,0.088,92983,,41842,41.0,003-routing-overflow.rst
 r06,narrow,c3c5ffc,10_global_route (failed),0.000,0.000,0.100,177000,,41842,45.9,003-routing-overflow.rst
+r07,base,9957b5c,10_global_route (failed),0.000,0.000,0.102,58787,,41842,40.0,004-floorplan-rework.rst
+r08,narrow,9957b5c,10_global_route (failed),0.000,0.000,0.101,150655,,41842,46.0,004-floorplan-rework.rst
