@@ -219,12 +219,22 @@ is about 3.89 mm2, or 2,414 x 1,609 um at 1.5:1. The measured area replaces
 this estimate when the outline is frozen.
 
 The macros stand in three rows of three, one row for each bank and the three
-sets along each row. A channel of about 30 um separates the west column from
-the core edge, because the macros' port 0 pins face it, and it holds capture
-beside the echo pins. The columns are 60 um apart. Alternate rows are mirrored
-so that the coarse read pins of two rows share one channel, and each row's set
-mux sits in its coarse channel. Macros are flush with the core edge or at least
-14 um from it, because shorter rows get no tap.
+sets along each row. A channel of 30 um separates the west column from the core
+edge, because the macros' port 0 control pins face it, and it holds capture
+beside the echo pins. The columns are 24 um apart, enough for the address pins
+of the macros on either side, so the field is packed west and leaves an east
+region of about 297 um for the compute units. Banks 1 and 2 are mirrored, so
+that all three coarse read ports face the two inner channels, which open into
+the east region. The inner channels are 100 um high, sized for the read
+network's wires rather than its cells, and the placer is held to 25% density
+in them, except at their east ends, so that the compute units do not string
+out along them. Macros are flush with the core edge or at least 14 um from it,
+because shorter rows get no tap.
+
+The plan's first arrangement (60 um column gaps, 114 um channels, alternate
+rows mirrored) overflowed global routing by 92,983 tracks, and the present one
+still overflows by 58,787 (``runs/``). The floorplan is therefore not final,
+and the outline is not yet frozen.
 
 Region budget
 ~~~~~~~~~~~~~
@@ -276,7 +286,7 @@ Pins
 ~~~~
 
 The echo stream, ``clk`` and ``rst_n`` are on the west edge, the AHB-Lite port,
-``hclk`` and ``irq`` on the north, the result stream on the east and the test
+``hclk`` and ``irq`` on the north between x = 150 and 1,100 um, the result stream on the east and the test
 ports on the south. No north or south pin lies in the eastern 15% of either
 revision's width, so every one lies west of 0.85 times the narrow width. In the
 narrow revision the east pins move in with the edge and keep their order; no
