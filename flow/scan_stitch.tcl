@@ -74,16 +74,16 @@ dict for {clock count} $chains_of {
     }
 }
 
-# End every chain on a flop that is no first stage
+# End every chain on a reset flop that is no first stage
+# A data flop without reset at the end would leave its scan output unknown
+# after reset in functional mode.
 proc chain_end_fixed {order first_stages} {
-    if {![dict exists $first_stages [lindex $order end]]} { return $order }
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $order $index]
-        if {![dict exists $first_stages $inst]} {
-            return [concat [lreplace $order $index $index] [list $inst]]
-        }
+        if {[dict exists $first_stages $inst] || [$inst findITerm RESET_B] eq "NULL"} continue
+        return [concat [lreplace $order $index $index] [list $inst]]
     }
-    error "scan_stitch: a chain holds only synchronizer first stages"
+    error "scan_stitch: a chain holds no reset flop outside the synchronizer first stages"
 }
 
 # Net on an output pin, made if the pin drives nothing

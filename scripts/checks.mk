@@ -30,8 +30,8 @@ four_state_run = scripts/four_state_check.py --list $(FOUR_STATE_DIR)/$(1).f \
 check-four-state:
 	$(call four_state_run,rtl)
 
-check-four-state-netlist: $(SYNTH_DIR)/$(DESIGN).v
-	$(call four_state_run,netlist) --netlist $<
+check-four-state-netlist: $(BUILD)/6_scan_stitch.odb
+	$(call four_state_run,netlist) --netlist $(BUILD)/6_scan_stitch.v
 
 four_state_bad_run = $(call four_state_run,bad) --sources tests/cases/four_state_unreset_irq.sv
 
