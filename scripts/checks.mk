@@ -23,7 +23,7 @@ check-turnaround:
 check-turnaround-bad:
 	@$(call expect_failure,scripts/turnaround_check.py --vcd tests/cases/turnaround_late.vcd,$(CHECKS_DIR)/turnaround_bad.log,block 1: 11 cycles)
 
-# No unknown control output after the resets, on the RTL and the synthesized netlist
+# No unknown control output after the resets, on the RTL and the stitched netlist
 four_state_run = scripts/four_state_check.py --list $(FOUR_STATE_DIR)/$(1).f \
     --simulate "$(call simulate_threads,$(FOUR_STATE_DIR)/$(1).f,four_state_reset_tb,1,2)"
 
