@@ -530,6 +530,7 @@ module mnav #(
   ) u_register_file (
     .hclk          (hclk),
     .ahb_hresetn   (ahb_hresetn),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

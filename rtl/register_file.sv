@@ -5,6 +5,7 @@ module register_file #(
 ) (
   input  logic              hclk,
   input  logic              ahb_hresetn,
+  input  logic              scan_en,
 
   input  logic              ahb_hsel,
   input  logic [11:0]       ahb_haddr,
@@ -243,8 +244,35 @@ module register_file #(
     end
   end
 
+  // Gate the table clocks
+  // The coefficient and result words take a clock only while one of them is
+  // written, so that their 3,072 flops rest while the bus is quiet. The
+  // clocks also run in reset, so that every word sees its reset in a
+  // two-state start.
+  logic coef_clock_enable;
+  logic block_clock_enable;
+  logic coef_clk;
+  logic block_clk;
+
+  assign coef_clock_enable = ~ahb_hresetn | (write_pending & (write_word[WORD_BITS-1:6] == PAGE_COEF));
+  assign block_clock_enable = ~ahb_hresetn | block_write;
+
+  mnav_clock_gate u_coef_gate (
+    .clk         (hclk),
+    .enable      (coef_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (coef_clk)
+  );
+
+  mnav_clock_gate u_block_gate (
+    .clk         (hclk),
+    .enable      (block_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
   // Write the coefficients
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge coef_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       cfg_coef <= '0;
     end else begin
@@ -257,7 +285,7 @@ module register_file #(
   end
 
   // Store the posted block results
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge block_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       block <= '0;
     end else begin
