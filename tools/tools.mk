@@ -25,8 +25,11 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --ver
 # Gate-level run for power, two-state from a seeded random start. The power
 # driver fills in {files} {top} {module} {seed} {cache}; a run that records
 # switching activity adds the second part, with {activity} {scope} and
-# {from_ticks} (1 ps ticks), and records until the run ends.
-GATE_SIM = $(SIM_TOOL) sim -f {files} --top {top} --seed {seed} --two-state=random:{seed} \
-    --two-state-module {module} -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+# {from_ticks} (1 ps ticks), and records until the run ends. The fast
+# two-state form ran the workload in ten seconds against three minutes for
+# the plain one, and gave the same activity.
+GATE_SIM = $(SIM_TOOL) sim -f {files} --top {top} --seed {seed} \
+    --two-state=random:{seed} --two-state-module {module} --two-state-fast \
+    -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
     --threads 2 --build-threads 2 --cache {cache}
 GATE_SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {from_ticks}
