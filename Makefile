@@ -231,3 +231,4 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include scripts/power.mk
