@@ -7,3 +7,4 @@ r05,base,c3c5ffc,10_global_route (failed),0.000,0.000,0.088,92983,,41842,41.0,00
 r06,narrow,c3c5ffc,10_global_route (failed),0.000,0.000,0.100,177000,,41842,45.9,003-routing-overflow.rst
 r07,base,9957b5c,10_global_route (failed),0.000,0.000,0.102,58787,,41842,40.0,004-floorplan-rework.rst
 r08,narrow,9957b5c,10_global_route (failed),0.000,0.000,0.101,150655,,41842,46.0,004-floorplan-rework.rst
+r09,base,84e7bf3,9_cts (idle power),0.000,0.000,0.101,,,,40.0,005-idle-power.rst
