@@ -79,3 +79,41 @@ the column gaps. The narrow outline leaves an east region of only 189 um, too
 small for its compute units. The next steps are a placement region that keeps
 the register file in the north strip under its pins, and compute room for the
 narrow outline in the east parts of the inner channels.
+
+Second round
+------------
+
+A second round tried to keep the register file in the north strip and to
+give the narrow outline compute room, on the RTL at ``cfdcb3b`` (table clock
+gates), where the kept floorplan measured 65,454 tracks over (met1 28,659,
+met2 16,816, met3 10,170, met4 9,809) and the narrow one 111,644.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Total overflow
+   * - Placement region for the register file's flops in the north strip
+     - 278,000 to 654,000
+   * - Compact north-east region for the register file
+     - 152,000
+   * - Column gaps of 40 um
+     - 101,800
+   * - One wide gap (124 or 224 um) between the second and third columns
+     - 92,400 and 73,600
+   * - Placement density 0.70 and 0.80
+     - 65,400 and 72,500
+   * - North strip west of x = 1,400 um capped at 30%
+     - 65,700
+   * - Rows mirrored alternately again ({R0 MX R0})
+     - 74,300
+   * - Routability-driven placement
+     - 65,454 (no change)
+
+None beat the kept floorplan. Keeping the register file in the north strip
+overflows that strip by itself, and the router reports 1,733 nets that must
+cross into the field above the coarse channel against 1,167 tracks, with
+about 18,000 of the overflow over the macros or in the column gaps. With
+signals on met1 to met4 only and the outline fixed, the macro field appears
+short of tracks between its rows. Every run met setup after the clock tree
+with hold at +0.100 to +0.102 ns.

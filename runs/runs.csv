@@ -8,3 +8,5 @@ r06,narrow,c3c5ffc,10_global_route (failed),0.000,0.000,0.100,177000,,41842,45.9
 r07,base,9957b5c,10_global_route (failed),0.000,0.000,0.102,58787,,41842,40.0,004-floorplan-rework.rst
 r08,narrow,9957b5c,10_global_route (failed),0.000,0.000,0.101,150655,,41842,46.0,004-floorplan-rework.rst
 r09,base,84e7bf3,9_cts (idle power),0.000,0.000,0.101,,,,40.0,005-idle-power.rst
+r10,base,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,65454,,,40.0,004-floorplan-rework.rst
+r11,narrow,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,111644,,,46.0,004-floorplan-rework.rst
