@@ -25,7 +25,7 @@ SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sra
 PICTURE := doc/mnav_placed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad \
-    timing stage-summary congestion-map signoff signoff-timing picture views synth clean versions test FORCE
+    timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
 # One step at a time: each runs on 8 threads, and the machine is shared.
@@ -205,8 +205,15 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/mnav.toml --early $(BUILD)/6_scan_stitch.def
 
 # Sign-off of the routed layout
+# Both revisions are built and signed off one after the other, then the
+# project's own checks run on the base revision.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter narrow,$(REVISION)),_narrow).toml
-signoff: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+signoff:
+	$(MAKE) signoff-revision REVISION=base
+	$(MAKE) signoff-revision REVISION=narrow
+	$(MAKE) check-turnaround check-four-state check-four-state-netlist check-scan check-idle-power
+
+signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT)
 
 # Timing groups alone, between layouts, in a folder of the build's own
