@@ -59,3 +59,9 @@ reason = "the held result words load only while their handshake is idle and are 
 scheme = "static"
 from = ["u_register_file.cfg_floor", "u_register_file.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
 reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE is set ends with an ERROR response and changes nothing"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is read to tell a transfer from IDLE or BUSY"
