@@ -117,3 +117,17 @@ about 18,000 of the overflow over the macros or in the column gaps. With
 signals on met1 to met4 only and the outline fixed, the macro field appears
 short of tracks between its rows. Every run met setup after the clock tree
 with hold at +0.100 to +0.102 ns.
+
+Placed timing on the kept floorplan
+-----------------------------------
+
+On the RTL at ``550dcbc`` the kept floorplan gives, at ss_100C_1v60 with scan
+flops, clock gates, 5% derates and 0.35 ns uncertainty::
+
+    7_detail_place  func  WNS -2.171 ns  TNS -121.295 ns   shift WNS 0.000 ns
+    8_place_repair  func  WNS  0.000 ns  TNS    0.000 ns   shift WNS 0.000 ns
+
+The worst path before repair runs from ``u_complex_correlator.pi_pi[0]`` to
+``term_ep[31]``: with the channels capped, the correlator spreads into the
+north-west, far from its capture registers (it was -0.463 ns on the first
+floorplan, run r04). Placement repair closes it in 4 s.

@@ -10,3 +10,4 @@ r08,narrow,9957b5c,10_global_route (failed),0.000,0.000,0.101,150655,,41842,46.0
 r09,base,84e7bf3,9_cts (idle power),0.000,0.000,0.101,,,,40.0,005-idle-power.rst
 r10,base,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,65454,,,40.0,004-floorplan-rework.rst
 r11,narrow,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,111644,,,46.0,004-floorplan-rework.rst
+r12,base,550dcbc,8_place_repair,0.000,0.000,0.459,,,41628,40.0,004-floorplan-rework.rst
