@@ -278,7 +278,10 @@ the strip is about 108 um wide.
      - 0.05
      - 38%
 
-No region is planned above 65% local density in the narrow revision. Channel
+No region is planned above 65% local density in the narrow revision. The
+placed design measures 527,000 um2 of cells, of which the register file takes
+about 170,000, so the register file and the compute units together overfill
+the east region, and the budget above is not yet met (``runs/``). Channel
 mouths get soft blockages and the macros halos, set from the congestion map of
 the trial placement.
 
