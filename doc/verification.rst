@@ -92,6 +92,11 @@ commit ``c3c5ffc`` every bench run passed in Verilator, coverage reached the
 latency was 11,079 cycles with six lanes (limit 12,500). Every run also
 passes in the four-state simulator.
 
+The logic and gate-level checks (size, structure, crossings, equivalence,
+gate-level runs and the RTL comparison) were run once on the clock-tree
+database in place of a routed one, and passed (run r13). They are not sign-off
+results, because the final netlist comes from the routed layout.
+
 Five mutants survived:
 
 .. list-table::
