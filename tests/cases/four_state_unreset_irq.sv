@@ -1,4 +1,4 @@
-// Stand-in design with an interrupt flop that no reset reaches
+// Bad input of the four-state check: an interrupt flop that no reset reaches
 
 module mnav (
   input  logic        clk,

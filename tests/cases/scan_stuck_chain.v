@@ -1,4 +1,4 @@
-// Stitched stand-in netlist: the middle flop of chain 3 has its scan enable tied low
+// Bad input of the scan shift check: chain 3 has its middle flop's scan enable tied low
 
 module mnav (clk, rst_n, echo_tvalid, echo_tdata, echo_tuser, echo_tlast, echo_tready, result_tvalid,
     result_tdata, result_tlast, result_tready, hclk, ahb_hresetn, ahb_hsel, ahb_haddr, ahb_htrans,
