@@ -74,6 +74,48 @@ dict for {clock count} $chains_of {
     }
 }
 
+# Lend a reset flop to every chain that has none
+# A stripe can hold only data flops and synchronizer first stages. It then
+# takes the nearest suitable flop of another chain of its domain that keeps
+# one of its own.
+proc end_candidate {inst first_stages} {
+    expr {![dict exists $first_stages $inst] && [$inst findITerm RESET_B] ne "NULL"}
+}
+
+proc candidates {order first_stages} {
+    lmap inst $order { if {[end_candidate $inst $first_stages]} { set inst } else continue }
+}
+
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] clock order
+    if {[llength [candidates $order $first_stages]]} continue
+    lassign [location [lindex $order end]] end_x end_y
+    set best ""
+    for {set donor 0} {$donor < [llength $chains]} {incr donor} {
+        lassign [lindex $chains $donor] donor_clock donor_order
+        if {$donor == $index || $donor_clock ne $clock} continue
+        set offered [candidates $donor_order $first_stages]
+        if {[llength $offered] < 2} continue
+        foreach inst $offered {
+            lassign [location $inst] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set lent $inst
+                set lender $donor
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no chain on $clock can lend a reset flop to chain $index"
+    }
+    lassign [lindex $chains $lender] lender_clock lender_order
+    set position [lsearch -exact $lender_order $lent]
+    lset chains $lender [list $lender_clock [lreplace $lender_order $position $position]]
+    lset chains $index [list $clock [concat $order [list $lent]]]
+    puts [format "scan_stitch: chain %d borrows %s from chain %d, %.1f um away" $index [$lent getName] $lender $best]
+}
+
 # End every chain on a reset flop that is no first stage
 # A data flop without reset at the end would leave its scan output unknown
 # after reset in functional mode.
