@@ -131,3 +131,16 @@ The worst path before repair runs from ``u_complex_correlator.pi_pi[0]`` to
 ``term_ep[31]``: with the channels capped, the correlator spreads into the
 north-west, far from its capture registers (it was -0.463 ns on the first
 floorplan, run r04). Placement repair closes it in 4 s.
+
+Third round
+-----------
+
+The placement items of the ranked list in the routing-demand record were then
+tried on the RTL at ``550dcbc``, each judged at global route against 65,454
+tracks: the coefficient table and its mux in a region of the east region
+above y = 1,100 to 1,350 um (68,563 to 81,775), the south and lower channel
+mouths capped (69,310), the correlator held in the west of the north strip
+(103,917 to 113,215), and the AHB pins moved above the register file at
+x = 1,300 to 1,960 um (70,569). None helped: each relieved its own cut and
+loaded the column gaps at x = 745 um, which stay the worst spot. The flow was
+left as it was.
