@@ -12,4 +12,4 @@ r10,base,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,65454,,,40.0,004-flo
 r11,narrow,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,111644,,,46.0,004-floorplan-rework.rst
 r12,base,550dcbc,8_place_repair,0.000,0.000,0.459,,,41628,40.0,004-floorplan-rework.rst
 r13,base,550dcbc,9_cts (logic checks),0.000,0.000,0.101,,,41619,40.0,006-logic-probe.rst
-r14,base,9ad49f1,10_global_route (failed),0.000,0.000,0.101,70569,,,40.0,004-floorplan-rework.rst
+r14,base,9ad49f1,10_global_route (failed),,,,70569,,,40.0,004-floorplan-rework.rst
