@@ -189,12 +189,24 @@ Clock gating
 
 One gate for each unit group (capture, coarse read channel with the macros'
 clk1 pins, fine read channel's capture registers, lag array, fine path, fit,
-result) is instantiated through ``mnav_clock_gate`` and placed near the clock
-root. Each macro's clk0 has a gate of its own, enabled by a capture write to
-that macro or a fine read from it. In idle, with capture running and the rest
-at rest, only the trunk to the gates, the capture subtree and one macro's clk0
-for each beat toggle. Synthesis infers further gates for register enables.
-Every gate's test enable is ``scan_en``.
+result) is instantiated through ``mnav_clock_gate``. Each macro's clk0 has a
+gate of its own, enabled by a capture write to that macro or a fine read from
+it. The control registers that stay busy outside a unit's passes have gates
+of their own too: the sequencer, the tags of the lag array and of the fine
+path, the held result words of the bridge and the register file's bus
+registers. The clock tree step places every such gate beside its clock pin
+and keeps it there, because the tree builder would otherwise move each gate
+to its registers and stretch the trunk across the core.
+
+Capture writes one of the nine macros on each beat. Its data word is held in
+one register for each bank row, clocked only for a write to that row, so that
+a beat drives the din0 wires of one row rather than a bus to all nine macros.
+
+In idle, with capture running and the rest at rest, only the trunks to the
+gates and the few synchronizers and tags that run on them, the capture
+subtree, one row's data register and one macro's clk0 for each beat toggle.
+Synthesis infers further gates for register enables. Every gate's test
+enable is ``scan_en``.
 
 Scan
 ----

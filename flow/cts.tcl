@@ -16,26 +16,53 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $unit_gates] unit clock gates"
 
-# Move the unit gates beside the clock pin
+# Move the unit gates beside their clock pin
 # They sit in a block of rows just inside the core from the pin, so that the
-# trunk up to them is short and only it runs while the units rest.
-set pin_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set gate_width [[[lindex $unit_gates 0] getMaster] getWidth]
-set gate_height [[[lindex $unit_gates 0] getMaster] getHeight]
-set rows [expr {int(ceil(double([llength $unit_gates]) / $unit_gate_columns))}]
-set first_y [expr {[$pin_box yMin] - ($rows * $gate_height) / 2}]
-set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
-    set x [expr {[$core xMin] + ($index % $unit_gate_columns) * $gate_width}]
-    set y [expr {$first_y + ($index / $unit_gate_columns) * $gate_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
+# trunk up to them is short and only it runs while the units rest. The gates
+# of hclk go beside the hclk pin on the north edge.
+proc place_gates_at_pin {gates port} {
+    set block [ord::get_db_block]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set gate_width [[[lindex $gates 0] getMaster] getWidth]
+    set gate_height [[[lindex $gates 0] getMaster] getHeight]
+    set columns $::unit_gate_columns
+    set rows [expr {int(ceil(double([llength $gates]) / $columns))}]
+    if {[$pin_box xMin] <= [$core xMin]} {
+        set first_x [$core xMin]
+        set first_y [expr {[$pin_box yMin] - ($rows * $gate_height) / 2}]
+    } else {
+        set first_x [expr {[$pin_box xMin] - ($columns * $gate_width) / 2}]
+        set first_y [expr {[$core yMax] - $rows * $gate_height}]
+    }
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+        $inst setLocation [expr {$first_x + ($index % $columns) * $gate_width}] \
+            [expr {$first_y + ($index / $columns) * $gate_height}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    puts [format "cts: %d unit gates placed from (%.2f, %.2f) um beside the %s pin" \
+        [llength $gates] [microns $first_x] [microns $first_y] $port]
+}
+
+# Sort the gates by the port that clocks them
+set gates_of(clk) {}
+set gates_of(hclk) {}
+foreach inst $unit_gates {
+    set port clk
+    foreach bterm [[[$inst findITerm CLK] getNet] getBTerms] {
+        if {[$bterm getName] eq "hclk"} { set port hclk }
+    }
+    lappend gates_of($port) $inst
+}
+foreach port {clk hclk} {
+    if {[llength $gates_of($port)] > 0} {
+        place_gates_at_pin $gates_of($port) $port
+    }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-puts [format "cts: unit gates placed from %.2f um up beside the clk pin" [microns $first_y]]
 
 # Buffer the small gated clocks
 # The builder leaves a clock net of ten sinks or fewer unbuffered, which
@@ -64,6 +91,13 @@ foreach net [$block getNets] {
 puts "cts: $buffered small gated clocks buffered"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# Keep the unit gates where they stand
+# The tree builder otherwise moves each gate to its registers, and the trunk
+# then runs across the whole core in every cycle.
+foreach inst $unit_gates {
+    set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+}
 
 # Build the trees
 # The builder spends skew on timing unless a limit bounds it, and sign-off

@@ -5,6 +5,7 @@ module block_sequencer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              abort,
 
   // Ping control
@@ -61,6 +62,11 @@ module block_sequencer #(
 
   ping_state_t ping_state;
 
+  // Sequencer clock
+  logic sequencer_clk;
+  logic active;
+  logic active_delayed;
+
   // Coarse pass position
   logic [5:0]        coarse_block;
   logic [2:0]        pass;
@@ -109,8 +115,29 @@ module block_sequencer #(
   assign next_allowed   = next_exists && !(next_pass == 3'(PASS_COUNT - 1) && fine_owed);
   assign resume_allowed = ping_state == PROCESS && !sweeps_done && !(pass_last && fine_owed);
 
+  // Gate the sequencer between pings
+  // Keep the clock for one cycle after a ping, so that the idle state clears
+  // the pass and fine registers. Run it in reset too, so that a two-state
+  // start sees the reset on a clock edge.
+  assign active = ping_state != IDLE;
+
+  mnav_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || abort || ping_end || final_merge || active || active_delayed),
+    .test_enable (scan_en),
+    .gclk        (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_delayed <= 1'b0;
+    end else begin
+      active_delayed <= active;
+    end
+  end
+
   // Follow the ping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       ping_state        <= IDLE;
       ping_start        <= 1'b0;
@@ -149,7 +176,7 @@ module block_sequencer #(
   end
 
   // Step through passes and sweeps on port 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse_slot     <= 1'b0;
       coarse_block    <= '0;
@@ -195,7 +222,7 @@ module block_sequencer #(
   assign fine_go      = (final_merge || fine_loaded) && fine_ready && !fine_slot;
   assign merged_index = $signed({2'b00, swept_block[2:0], 5'd0}) + 10'(final_lag);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       swept_block <= '0;
       fine_owed   <= 1'b0;
@@ -234,7 +261,7 @@ module block_sequencer #(
   end
 
   // Load the block and its lag at the final merge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_block   <= '0;
       fine_t_index <= '0;

@@ -36,7 +36,18 @@ module complex_correlator (
   logic valid_term;
   logic valid_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the tags and the handshake between passes
+  logic tag_clk;
+
+  mnav_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (!rst_n || abort || fine_sample_valid || fine_start || valid_product || valid_term || valid_sum ||
+                  busy || blk_valid),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_product <= 1'b0;
       valid_term    <= 1'b0;
@@ -160,7 +171,7 @@ module complex_correlator (
   end
 
   // Hold the correlator from the pass start until motion_fit takes the record
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
       blk_valid <= 1'b0;

@@ -16,7 +16,7 @@ module echo_capture (
   output logic [1:0]  cap_set,
   output logic [1:0]  cap_bank,
   output logic [8:0]  cap_addr,
-  output logic [31:0] cap_data,
+  output logic [2:0][31:0] cap_data,
 
   output logic        ping_end,
   output logic [1:0]  ping_status,
@@ -32,6 +32,7 @@ module echo_capture (
   localparam int COUNT_BITS = SAMPLE_BITS + 1;
   localparam int DATA_BITS = 32;
   localparam int TAG_BITS = 4;
+  localparam int BANKS = 3;
 
   localparam logic [1:0] STATUS_PROCESS = 2'd0;
   localparam logic [1:0] STATUS_FILL = 2'd1;
@@ -67,6 +68,11 @@ module echo_capture (
   // Capture clock
   logic capture_enable;
   logic capture_clk;
+
+  // Write data, one word for each bank row
+  logic [1:0]             store_bank;
+  logic [BANKS-1:0]       row_store;
+  logic [BANKS-1:0]       row_clk;
 
   // Accept beats only while the core is enabled
   assign echo_tready = open & ~abort;
@@ -171,13 +177,38 @@ module echo_capture (
     end
   end
 
+  assign store_bank = 2'(beat_tag[TAG_BITS-1:1] % 3'd3);
+
   always_ff @(posedge capture_clk) begin
     if (store) begin
       cap_set <= (beat_tag < TAG_BITS'(HALF)) ? role_t : role_l;
-      cap_bank <= 2'(beat_tag[TAG_BITS-1:1] % 3'd3);
+      cap_bank <= store_bank;
       cap_addr <= {beat_tag[0], selected[SAMPLE_BITS-1:0]};
-      cap_data <= beat_data;
     end
+  end
+
+  // Hold the data word of each bank row
+  // Each row of macros takes its din0 from a register of its own, clocked
+  // only for a write to that row, so that a beat toggles the wires of one
+  // row and not the broadcast to all nine macros. The other rows keep their
+  // last word, which their macros do not sample.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_row
+    assign row_store[bank] = store & (store_bank == 2'(bank));
+
+    mnav_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_store[bank]),
+      .test_enable (scan_en),
+      .gclk        (row_clk[bank])
+    );
+
+    logic [DATA_BITS-1:0] data;
+
+    always_ff @(posedge row_clk[bank]) begin
+      data <= beat_data;
+    end
+
+    assign cap_data[bank] = data;
   end
 
   // Signal the end of the ping once its last beat is counted

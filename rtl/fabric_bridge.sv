@@ -7,6 +7,7 @@ module fabric_bridge (
   input  logic             hclk,
   input  logic             ahb_hresetn,
   input  logic             core_rst_fabric_n,
+  input  logic             scan_en,
 
   // Core side
   output logic             enable_core,
@@ -41,6 +42,10 @@ module fabric_bridge (
   logic packet_request;
   logic packet_ack_seen;
   logic packet_idle;
+  logic block_load;
+  logic packet_load;
+  logic block_clk;
+  logic packet_clk;
 
   // Fabric end
   logic core_running;
@@ -105,8 +110,18 @@ module fabric_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_idle & blk_post_valid) begin
+  // Clock the held words only when they load
+  assign block_load = block_idle & blk_post_valid;
+
+  mnav_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (block_load) begin
       block_index <= blk_post_index;
       block_tau <= blk_post_tau;
       block_w <= blk_post_w;
@@ -133,8 +148,17 @@ module fabric_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_idle & pkt_post_valid) begin
+  assign packet_load = packet_idle & pkt_post_valid;
+
+  mnav_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (scan_en),
+    .gclk        (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    if (packet_load) begin
       packet_words <= pkt_post_words;
       packet_errors <= pkt_post_errors;
     end

@@ -51,7 +51,19 @@ module lag_array #(
   logic [LAG_LANES-1:0] restart_c;
   logic [LAG_LANES-1:0] restart_v;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the tags while no sample is in flight
+  logic tag_clk;
+
+  mnav_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (!rst_n || abort || coarse_sample_slot || coarse_sample_valid || coarse_sample_final ||
+                  slot_env || slot_partial || valid_env || valid_partial || valid_sum ||
+                  final_env || final_partial || final_sum || (|restart_c) || (|restart_v)),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_env      <= 1'b0;
       slot_partial  <= 1'b0;

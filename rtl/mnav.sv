@@ -98,7 +98,7 @@ module mnav #(
   logic [1:0]  cap_set;
   logic [1:0]  cap_bank;
   logic [8:0]  cap_addr;
-  logic [31:0] cap_data;
+  logic [2:0][31:0] cap_data;
   logic        ping_end;
   logic [1:0]  ping_status;
   logic [2:0]  ping_errors;
@@ -158,6 +158,7 @@ module mnav #(
   ) u_block_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .abort             (abort),
     .ping_end          (ping_end),
     .ping_status       (ping_status),
@@ -197,7 +198,7 @@ module mnav #(
   logic [8:0]        sram_csb1;
   logic [8:0][8:0]   sram_addr0;
   logic [8:0][8:0]   sram_addr1;
-  logic [31:0]       sram_din0;
+  logic [8:0][31:0]  sram_din0;
   logic [8:0][31:0]  sram_dout0;
   logic [8:0][31:0]  sram_dout1;
   logic [31:0]       coarse_a;
@@ -260,7 +261,7 @@ module mnav #(
     .web0   (sram_web0[0]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[0]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[0]),
     .dout0  (sram_dout0[0]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[0]),
@@ -274,7 +275,7 @@ module mnav #(
     .web0   (sram_web0[1]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[1]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[1]),
     .dout0  (sram_dout0[1]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[1]),
@@ -288,7 +289,7 @@ module mnav #(
     .web0   (sram_web0[2]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[2]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[2]),
     .dout0  (sram_dout0[2]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[2]),
@@ -302,7 +303,7 @@ module mnav #(
     .web0   (sram_web0[3]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[3]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[3]),
     .dout0  (sram_dout0[3]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[3]),
@@ -316,7 +317,7 @@ module mnav #(
     .web0   (sram_web0[4]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[4]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[4]),
     .dout0  (sram_dout0[4]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[4]),
@@ -330,7 +331,7 @@ module mnav #(
     .web0   (sram_web0[5]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[5]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[5]),
     .dout0  (sram_dout0[5]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[5]),
@@ -344,7 +345,7 @@ module mnav #(
     .web0   (sram_web0[6]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[6]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[6]),
     .dout0  (sram_dout0[6]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[6]),
@@ -358,7 +359,7 @@ module mnav #(
     .web0   (sram_web0[7]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[7]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[7]),
     .dout0  (sram_dout0[7]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[7]),
@@ -372,7 +373,7 @@ module mnav #(
     .web0   (sram_web0[8]),
     .wmask0 (4'hf),
     .addr0  (sram_addr0[8]),
-    .din0   (sram_din0),
+    .din0   (sram_din0[8]),
     .dout0  (sram_dout0[8]),
     .clk1   (sram_clk1),
     .csb1   (sram_csb1[8]),
@@ -504,6 +505,7 @@ module mnav #(
     .hclk              (hclk),
     .ahb_hresetn       (ahb_hresetn),
     .core_rst_fabric_n (core_rst_fabric_n),
+    .scan_en           (scan_en),
     .enable_core       (enable_core),
     .blk_post_valid    (blk_post_valid),
     .blk_post_index    (blk_post_index),

@@ -11,7 +11,7 @@ module read_network (
   input  logic [1:0]       cap_set,
   input  logic [1:0]       cap_bank,
   input  logic [8:0]       cap_addr,
-  input  logic [31:0]      cap_data,
+  input  logic [2:0][31:0] cap_data,
 
   // Sets of the ping
   input  logic [1:0]       read_set_p,
@@ -41,7 +41,7 @@ module read_network (
   output logic [8:0]       sram_csb1,
   output logic [8:0][8:0]  sram_addr0,
   output logic [8:0][8:0]  sram_addr1,
-  output logic [31:0]      sram_din0,
+  output logic [8:0][31:0] sram_din0,
   input  logic [8:0][31:0] sram_dout0,
   input  logic [8:0][31:0] sram_dout1,
 
@@ -119,6 +119,7 @@ module read_network (
     assign sram_csb0[m]  = !(macro_write[m] || fine_select[m]);
     assign sram_web0[m]  = !macro_write[m];
     assign sram_addr0[m] = cap_we ? cap_addr : (read_set_p == SET ? fine_p_addr : fine_t_addr);
+    assign sram_din0[m]  = cap_data[BANK];
 
     // Drive port 1 for coarse reads
     assign sram_csb1[m]  = !coarse_select[m];
@@ -132,8 +133,6 @@ module read_network (
       .gclk        (sram_clk0[m])
     );
   end
-
-  assign sram_din0 = cap_data;
 
   // Channel clocks
   mnav_clock_gate u_gate_coarse (

@@ -75,6 +75,7 @@ module register_file #(
   logic                 read_next;
 
   // Data phase
+  logic                 read_pending;
   logic                 write_pending;
   logic [WORD_BITS-1:0] write_word;
   logic                 error_first;
@@ -122,8 +123,23 @@ module register_file #(
   assign enable_next = (write_pending & (write_word == WORD_CTRL)) ? ahb_hwdata[0] : ctrl_enable;
   assign refuse = malformed | (ahb_hwrite & locked_target & (enable_next | core_active));
 
+  // Gate the bus registers while the bus is quiet
+  // The clock runs from a transfer's address phase until its data phase and
+  // any ERROR response are over, and in reset.
+  logic bus_clock_enable;
+  logic bus_clk;
+
+  assign bus_clock_enable = ~ahb_hresetn | take | read_pending | write_pending | error_first | error_second;
+
+  mnav_clock_gate u_bus_gate (
+    .clk         (hclk),
+    .enable      (bus_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
   // Answer with a two-cycle ERROR or a zero-wait OKAY
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge bus_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       error_first <= 1'b0;
       error_second <= 1'b0;
@@ -137,7 +153,7 @@ module register_file #(
   assign ahb_hresp = error_first | error_second;
 
   // Hold the write address for the data phase
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge bus_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       write_pending <= 1'b0;
     end else begin
@@ -145,7 +161,7 @@ module register_file #(
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge bus_clk) begin
     if (take) begin
       write_word <= word;
     end
@@ -157,8 +173,9 @@ module register_file #(
   // alone, as reads are never locked, to keep the lock terms out of the decode.
   assign read_next = take & ~ahb_hwrite & ~malformed;
 
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge bus_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
+      read_pending <= 1'b0;
       id_select <= 1'b0;
       ctrl_select <= 1'b0;
       status_select <= 1'b0;
@@ -171,6 +188,7 @@ module register_file #(
       coef_select <= '0;
       block_select <= '0;
     end else begin
+      read_pending <= read_next;
       id_select <= read_next & (word == WORD_ID);
       ctrl_select <= read_next & (word == WORD_CTRL);
       status_select <= read_next & (word == WORD_STATUS);
@@ -220,7 +238,7 @@ module register_file #(
   assign ahb_hrdata = system_data | table_data;
 
   // Write control and configuration
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  always_ff @(posedge bus_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       ctrl_enable <= 1'b0;
       irq_enable <= 1'b0;

@@ -241,6 +241,12 @@ foreach window $windows {
         $window $cells $clock_mw [expr {$cells > 0 ? 100.0 * $clock_mw / $cells : 0.0}] \
         [expr {$sequential * 1e3}] [expr {$combinational * 1e3}] [expr {$macro * 1e3}]]
     lappend results "$window cells_mw $cells clock_mw $clock_mw annotated_pct $share window_us [expr {$seconds * 1e6}]"
+
+    # Break the window down by unit and clock subtree, when asked
+    if {[setting POWER_BREAKDOWN] ne ""} {
+        source [file join [file dirname [info script]] idle_power_breakdown.tcl]
+        write_breakdown [file rootname $result_file].$window.breakdown $window
+    }
 }
 
 # Result for the driver

@@ -22,6 +22,10 @@ POWER_FULL_WINDOW ?= ping_end_ps:2 packet_start_ps:2
 POWER_LIMIT_PCT ?= 15
 POWER_MIN_ANNOTATED_PCT ?= 90
 
+# POWER_BREAKDOWN=1 also writes each window's power by unit, clock subtree
+# and macro input tree beside the figures (power.idle.breakdown).
+export POWER_BREAKDOWN
+
 # Check: $(call check_idle_power,WORK_DIR,IDLE_WINDOW)
 check_idle_power = python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --sdc $(POWER_SDC) \
     $(if $(POWER_SPEF),--spef $(POWER_SPEF),$(if $(POWER_DEF),--def $(POWER_DEF))) \
