@@ -6,7 +6,7 @@ THREADS := 8
 
 # A build tree of your own: make BUILD_ROOT=build/NAME
 BUILD_ROOT ?= build/$(DESIGN)
-BUILD := $(BUILD_ROOT)$(if $(filter narrow,$(REVISION)),/narrow)
+BUILD := $(BUILD_ROOT)$(if $(filter base,$(REVISION)),,/$(REVISION))
 SYNTH_DIR := $(BUILD_ROOT)/synth
 VIEWS := $(BUILD_ROOT)/views
 export REVISION
@@ -207,7 +207,7 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 # Sign-off of the routed layout
 # Both revisions are built and signed off one after the other, then the
 # project's own checks run on the base revision.
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter narrow,$(REVISION)),_narrow).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 signoff:
 	$(MAKE) signoff-revision REVISION=base
 	$(MAKE) signoff-revision REVISION=narrow

@@ -129,7 +129,10 @@ proc centre_edge_pins {edge names centre pitch} {
 
 # West pins: echo stream, core clock and reset
 set west_pins [ports {echo_tdata* echo_tuser* echo_tvalid echo_tlast echo_tready rst_n clk}]
-centre_edge_pins west $west_pins [expr {$die_uy / 2.0}] $west_pin_pitch
+# They face the coarse channel rather than the middle of a macro row, whose
+# port 0 address pins use the west channel at that height.
+set west_centre [expr {($row_bottom(0) + $sram_height + $row_bottom(1)) / 2.0}]
+centre_edge_pins west $west_pins $west_centre $west_pin_pitch
 
 # East pins: result stream
 set east_pins [ports {result_tready result_tvalid result_tlast result_tdata*}]

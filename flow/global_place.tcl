@@ -29,7 +29,98 @@ foreach row_bottom [lsort -real -unique $row_bottoms] {
     set channel_bottom [expr {$row_bottom + $sram_height}]
 }
 
+# Cap the north strip
+if {$north_density < 100} {
+    lappend caps [create_blockage -region [list [microns [$core xMin]] $channel_bottom \
+        [expr {$field_ux + $macro_halo}] [microns [$core yMax]]] -max_density $north_density]
+}
+
+# Cap the column gaps and the west channel along the macro field
+set columns {}
+set field_ly Inf
+set field_uy 0
+foreach inst [srams] {
+    set box [$inst getBBox]
+    lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
+    set field_ly [expr {min($field_ly, [microns [$box yMin]])}]
+    set field_uy [expr {max($field_uy, [microns [$box yMax]])}]
+}
+set columns [lsort -unique -real -index 0 $columns]
+set gap_left [microns [$core xMin]]
+foreach column $columns {
+    lassign $column column_lx column_ux
+    lappend caps [create_blockage -region [list $gap_left $field_ly $column_lx $field_uy] -max_density $gap_density]
+    set gap_left $column_ux
+}
+
+# Place the capture registers at their macro's data pins
+# Each read data pin has half a cycle to its capture register, whose outputs
+# go to the set mux along the same channel. Left to the placer, registers
+# drift toward the mux, and their pin nets cross the macro rows. Each one is
+# put in the first free site of the row outside its pin's edge, in pin
+# order, and held while the rest is placed.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set held {}
+foreach inst [srams] {
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set captures {}
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst && [[$load getMTerm] getName] eq "D"} {
+                lappend captures [list $pin_x $pin_y [$load getInst]]
+            }
+        }
+    }
+    foreach capture [lsort -integer -index 0 $captures] {
+        lassign $capture pin_x pin_y flop
+        set width [[$flop getMaster] getWidth]
+        if {$pin_y < $middle} {
+            set index [expr {int(floor(([$box yMin] - [dbu $macro_halo] - $row_height - $core_ly) / double($row_height)))}]
+        } else {
+            set index [expr {int(ceil(([$box yMax] + [dbu $macro_halo] - $core_ly) / double($row_height)))}]
+        }
+        set y [expr {$core_ly + $index * $row_height}]
+        set x [expr {$core_lx + round(($pin_x - $width / 2 - $core_lx) / double($site_width)) * $site_width}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+                lassign $span left right
+                if {$x < $right && $x + $width > $left} {
+                    set x [expr {$core_lx + int(ceil(($right - $core_lx) / double($site_width))) * $site_width}]
+                    set moved 1
+                }
+            }
+        }
+        $flop setOrient [dict get $row_orient $y]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        dict lappend occupied $y [list $x [expr {$x + $width}]]
+        lappend held $flop
+    }
+}
+puts "global_place: [llength $held] capture registers placed at their macro pins"
+
 global_placement -timing_driven -density $place_density
+foreach flop $held {
+    $flop setPlacementStatus PLACED
+}
 foreach cap $caps {
     odb::dbBlockage_destroy $cap
 }

@@ -4,7 +4,7 @@ set design mnav
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build/$design"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : $build_root}]
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -62,6 +62,10 @@ set core_height 1609.0
 set core_margin 10.0
 set utilization_base 40.0
 set utilization_narrow 46.0
+# The trial revision has the free area that this utilization gives. At 40%
+# no placement was found that routes; 20% is the highest utilization tried
+# whose global route ended without overflow.
+set utilization_trial 20.0
 
 # Floorplan: macro field
 set sram_width 683.1
@@ -93,9 +97,9 @@ set pin_layer_horizontal met3
 set north_south_keepout 0.15
 set west_pin_pitch 5.44
 set east_pin_pitch 5.44
-# The register file follows the motion fit into the north-east whatever the
-# AHB pins do, so they sit west, where their wires miss that corner's crowd.
-set north_pin_span {150.0 1100.0}
+# The AHB pins sit over the north-east, beside the register file, but west
+# of the narrow revision's keep-out.
+set north_pin_span {1500.0 1950.0}
 set south_pin_span {150.0 1850.0}
 
 # Power grid
@@ -110,12 +114,18 @@ set strap_met5_pitch 27.2
 # Placement
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
-set place_density 0.60
+set place_density 0.50
 # The channels between the macro rows take the read network at about 15%
 # cell density, under a cap that keeps the compute units out of them but for
 # their east ends, which open into the east region.
 set channel_density 25
 set channel_open 150.0
+# The column gaps and the west channel carry every vertical wire between the
+# macro rows west of the east region, so cells are kept out of them.
+set gap_density 10
+# A cap on the north strip keeps the correlator out of it where the east
+# region has room for it, as in the trial revision.
+set north_density 100
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -190,4 +200,20 @@ set base_core_width $core_width
 set narrow_core_width [expr {$core_width - $narrow_strip}]
 if {$revision eq "narrow"} {
     set core_width $narrow_core_width
+}
+
+# Trial revision
+# The outline keeps 1.5:1 and grows until the free area gives the trial
+# utilization. The extra height and width go to the channels and gaps, in
+# proportion to what each carried at 40%.
+if {$revision eq "trial"} {
+    set free_area_trial [expr {$free_area_base * $utilization_base / $utilization_trial}]
+    set core_width [expr {sqrt(1.5 * ($macro_area + $free_area_trial))}]
+    set core_height [expr {$core_width / 1.5}]
+    set west_channel 60.0
+    set column_gap 90.0
+    set south_channel 50.0
+    set coarse_channel 190.0
+    set fine_channel 190.0
+    set north_density 30
 }

@@ -28,7 +28,7 @@ set core_h [expr {$core_uy - $core_ly}]
 # Outline: aspect ratio and width of this revision
 verdict outline [expr {abs($core_w - $core_width) < 1.0 && abs($core_h - $core_height) < 3.0}] \
     [format "core %.2f x %.2f um, %s revision" $core_w $core_h $revision]
-if {$revision eq "base"} {
+if {$revision ne "narrow"} {
     set aspect [expr {$core_w / $core_h}]
     verdict aspect_ratio [expr {abs($aspect - 1.5) <= 0.02}] [format "%.3f, target 1.5" $aspect]
 }
@@ -49,7 +49,9 @@ foreach inst [$block getInsts] {
 set free_area [expr {$core_w * $core_h - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set target [expr {$revision eq "narrow" ? $utilization_narrow : $utilization_base}]
-verdict utilization [expr {$utilization <= $target + 3.0}] \
+# The trial revision is held to the base revision's target, which it misses
+# by design.
+verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
     [format "%.1f%% of %.3f mm2 free, target %.0f%%" $utilization [expr {$free_area / 1e6}] $target]
 
 # Macros: inside the core, no overlap, on the grid, fixed, keep-outs
