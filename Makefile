@@ -24,7 +24,7 @@ KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kb
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PICTURE := doc/mnav_placed.png
 
-.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad \
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
@@ -149,8 +149,9 @@ stage-summary:
 	@grep -h "took" $(BUILD)/logs/times.txt | tail -20
 
 # Floorplan and scan check of the placed design
-check-floorplan: $(BUILD)/7_detail_place.odb
-	@CHECK_STAGE=7_detail_place $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_floorplan.log) \
+CHECK_FLOORPLAN_STAGE ?= 7_detail_place
+check-floorplan: $(BUILD)/$(CHECK_FLOORPLAN_STAGE).odb
+	@CHECK_STAGE=$(CHECK_FLOORPLAN_STAGE) $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_floorplan.log) \
 	    || { grep "^check" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep "^check" $(BUILD)/logs/check_floorplan.log
 
@@ -205,16 +206,32 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/mnav.toml --early $(BUILD)/6_scan_stitch.def
 
 # Sign-off of the routed layout
-# Both revisions are built and signed off one after the other, then the
-# project's own checks run on the base revision.
+# Each revision is built and signed off in turn, the trial revision first,
+# since the base and narrow outlines do not route yet, and the project's own
+# checks run on each layout that reaches its final stage. The target fails if
+# any step fails, after all have run.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION))
 signoff:
-	$(MAKE) signoff-revision REVISION=base
-	$(MAKE) signoff-revision REVISION=narrow
-	$(MAKE) check-turnaround check-four-state check-four-state-netlist check-scan check-idle-power
+	@status=0; \
+	for revision in trial base narrow; do \
+	    $(MAKE) signoff-revision REVISION=$$revision || status=1; \
+	    $(MAKE) own-checks REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) check-turnaround check-four-state || status=1; \
+	exit $$status
 
 signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)
+
+# The project's own checks on one revision's final layout, with the typical
+# corner's parasitics from its sign-off run
+own-checks: $(BUILD)/12_final.odb
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=12_final
+	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=12_final
+	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/12_final.v POWER_DIR=$(BUILD)/idle \
+	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
+
 
 # Timing groups alone, between layouts, in a folder of the build's own
 signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def

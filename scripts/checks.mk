@@ -30,20 +30,23 @@ four_state_run = scripts/four_state_check.py --list $(FOUR_STATE_DIR)/$(1).f \
 check-four-state:
 	$(call four_state_run,rtl)
 
-check-four-state-netlist: $(BUILD)/6_scan_stitch.odb
-	$(call four_state_run,netlist) --netlist $(BUILD)/6_scan_stitch.v
+# The stage whose netlist the netlist checks read: make signoff gives the final one
+NETLIST_STAGE ?= 6_scan_stitch
+
+check-four-state-netlist: $(BUILD)/$(NETLIST_STAGE).odb
+	$(call four_state_run,netlist) --netlist $(BUILD)/$(NETLIST_STAGE).v
 
 four_state_bad_run = $(call four_state_run,bad) --sources tests/cases/four_state_unreset_irq.sv
 
 check-four-state-bad:
 	@$(call expect_failure,$(four_state_bad_run),$(FOUR_STATE_DIR)/bad_run.log,irq is x)
 
-# Scan shift through every chain of the stitched netlist
+# Scan shift through every chain of a netlist
 scan_run = flow/checks/scan_shift_check.py --netlist $(2) --list $(SCAN_DIR)/$(1).f \
     --simulate "$(call simulate_threads,$(SCAN_DIR)/$(1).f,scan_shift_tb,1,2)"
 
-check-scan: $(BUILD)/6_scan_stitch.odb
-	$(call scan_run,stitched,$(BUILD)/6_scan_stitch.v)
+check-scan: $(BUILD)/$(NETLIST_STAGE).odb
+	$(call scan_run,stitched,$(BUILD)/$(NETLIST_STAGE).v)
 
 scan_bad_run = $(call scan_run,bad,tests/cases/scan_stuck_chain.v)
 

@@ -9,7 +9,7 @@ endif
 # placement that parasitics are estimated from.
 POWER_DIR ?= build/idle
 POWER_STAGES := 12_final 11_detail_route 10_global_route 9_cts
-POWER_NETLIST ?= $(firstword $(wildcard $(POWER_STAGES:%=build/pnr/%.v)) build/mnav/7_detail_place.v)
+POWER_NETLIST ?= $(firstword $(wildcard $(POWER_STAGES:%=$(BUILD)/%.v)) $(BUILD)/7_detail_place.v)
 POWER_SPEF ?=
 POWER_DEF ?= $(if $(POWER_SPEF),,$(POWER_NETLIST:.v=.def))
 POWER_SDC ?= constraints/mnav_func.sdc
