@@ -228,3 +228,31 @@ proc widest_branch {net} {
     }
     return $widest
 }
+
+# Hold or free the scan enable's buffer tree, from the port down to the
+# flops and gates, and return the number of its nets
+proc keep_scan_enable_tree {keep} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set count 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        $net setDoNotTouch $keep
+        incr count
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp $::buffer_pattern $master]} {
+                set output X
+            } elseif {[regexp $::inverter_pattern $master]} {
+                set output Y
+            } else {
+                continue
+            }
+            $inst setDoNotTouch $keep
+            lappend nets [[$inst findITerm $output] getNet]
+        }
+    }
+    return $count
+}

@@ -106,6 +106,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 report_cts
 
+# Repair the scan enable tree for the moved gates
+# The unit gates now stand at the clock pins, far from the scan enable
+# buffers that served them, and a held tree left their test enable nets with
+# 4.9 ns of slew at the slow corner. The tree is freed for one repair and
+# held again.
+foreach inst $unit_gates {
+    unset_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+}
+keep_scan_enable_tree 0
+repair_design
+puts "cts: scan enable tree of [keep_scan_enable_tree 1] nets repaired and kept"
+
 # Time against the tree
 # The SDC is read again with the tree built, so that the port budgets count
 # from the registers' mean clock arrival.

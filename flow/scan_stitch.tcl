@@ -184,27 +184,7 @@ report_design_area
 # Keep the scan enable tree
 # Its paths are left untimed, so later repairs would take its buffers out
 # and leave nets over the fanout limit.
-set nets [list [[$block findBTerm scan_en] getNet]]
-set kept 0
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    $net setDoNotTouch 1
-    incr kept
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm isOutputSignal]} continue
-        if {[regexp $buffer_pattern $master]} {
-            set output X
-        } elseif {[regexp $inverter_pattern $master]} {
-            set output Y
-        } else {
-            continue
-        }
-        $inst setDoNotTouch 1
-        lappend nets [[$inst findITerm $output] getNet]
-    }
-}
+set kept [keep_scan_enable_tree 1]
 puts "scan_stitch: scan enable tree of $kept nets kept"
 
 save_checkpoint 6_scan_stitch
