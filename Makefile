@@ -22,7 +22,7 @@ SDC := constraints/mnav_func.sdc constraints/mnav_shift.sdc
 KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-PICTURE := doc/mnav_placed.png
+PICTURE := doc/mnav_trial_routed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views synth clean versions test FORCE
@@ -164,9 +164,8 @@ check-floorplan-bad: $(BUILD)/3_pdn.odb
 	@grep -q "^check pin_sides.*FAIL" $(BUILD)/logs/check_floorplan_bad.log && grep -q "^check orientation.*FAIL" $(BUILD)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
-# Layout picture, of the placement until a routed layout stands:
-# make picture PICTURE_STAGE=12_final PICTURE=doc/mnav_routed.png
-PICTURE_STAGE ?= 7_detail_place
+# Layout picture of the routed trial revision: make picture REVISION=trial
+PICTURE_STAGE ?= 12_final
 picture: $(PICTURE)
 $(PICTURE): $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
 	@mkdir -p $(BUILD)/logs

@@ -15,8 +15,13 @@ and the merged GDS (``build/mnav/mnav.gds``); ``make layout REVISION=narrow``
 builds the same under ``build/mnav/narrow/``. The constraints are
 ``constraints/mnav_func.sdc`` and ``constraints/mnav_shift.sdc`` for both
 revisions. The abstract (LEF), the timing views (Liberty) and the extracted
-parasitics (SPEF) are written from the routed layout, which does not exist yet:
-global routing of the present floorplan overflows (see ``runs/``).
+parasitics (SPEF) are written from the routed layout, which does not exist
+yet for either revision: their outlines do not route (see
+``runs/009-routable-outline.rst``). Until the outline is settled, the trial
+revision (``make layout REVISION=trial``, under ``build/mnav/trial/``) is a
+routed and signed-off stand-in for floorplanning the top, larger than the
+block will be: 2,815.20 x 1,884.96 um of die against 2,434.32 x 1,632.00 um for the
+specification's outline.
 
 Supplies and layers
 -------------------

@@ -235,18 +235,38 @@ sets along each row. A channel of 30 um separates the west column from the core
 edge, because the macros' port 0 control pins face it, and it holds capture
 beside the echo pins. The columns are 24 um apart, enough for the address pins
 of the macros on either side, so the field is packed west and leaves an east
-region of about 297 um for the compute units. Banks 1 and 2 are mirrored, so
+region of about 287 um for the compute units. Banks 1 and 2 are mirrored, so
 that all three coarse read ports face the two inner channels, which open into
 the east region. The inner channels are 100 um high, sized for the read
-network's wires rather than its cells, and the placer is held to 25% density
-in them, except at their east ends, so that the compute units do not string
-out along them. Macros are flush with the core edge or at least 14 um from it,
-because shorter rows get no tap.
+network's wires rather than its cells. During global placement the channels
+are held to 25% density, except at their east ends, so that the compute units
+do not string out along them, and the column gaps and the west channel to 10%,
+because they carry every vertical wire between the macro rows west of the
+east region. Each capture register is placed by the flow in the first row
+outside its macro's data pin, in pin order, before the rest is placed. Macros
+are flush with the core edge or at least 14 um from it, because shorter rows
+get no tap.
 
-The plan's first arrangement (60 um column gaps, 114 um channels, alternate
-rows mirrored) overflowed global routing by 92,983 tracks, and the present one
-still overflows by 58,787 (``runs/``). The floorplan is therefore not final,
-and the outline is not yet frozen.
+This outline does not route. The routing demand exceeds the horizontal
+supply of the whole core: the channels, 359 um high in all, carry every
+horizontal wire west of the east region, and the read network's 576 captured
+bits and the register file's 3,400 flops take half of the wire length. No
+placement was found whose global route ends without overflow, and a detailed
+route started as a probe did not converge. The detailed router closes from
+about 33% utilization down, and the global route ends without overflow at
+20% (``runs/009-routable-outline.rst``). The outline is therefore not frozen.
+
+Trial revision
+~~~~~~~~~~~~~~
+
+The trial revision (``make REVISION=trial``, ``signoff/mnav_trial.toml``)
+lays out the base revision's netlist in an outline whose free area gives 20%
+utilization, 2,795 x 1,863 um at 1.5:1, so that every stage after global
+routing and the whole sign-off run on a real layout. Its extra height and
+width go to the channels and gaps: west channel 60 um, column gaps 90 um,
+south channel 50 um, inner channels 190 um. The north strip is held to 30%
+density, which keeps the complex correlator in the east region. It misses the
+specification's utilization by design, and the floorplan check says so.
 
 Region budget
 ~~~~~~~~~~~~~
@@ -300,9 +320,12 @@ the trial placement.
 Pins
 ~~~~
 
-The echo stream, ``clk`` and ``rst_n`` are on the west edge, the AHB-Lite port,
-``hclk`` and ``irq`` on the north between x = 150 and 1,100 um, the result stream on the east and the test
-ports on the south. No north or south pin lies in the eastern 15% of either
+The echo stream, ``clk`` and ``rst_n`` are on the west edge, centred on the
+coarse channel rather than on the west end of a macro row, whose port 0
+address pins use the west channel. The AHB-Lite port, ``hclk`` and ``irq`` are
+on the north between x = 1,500 and 1,950 um, beside the register file in the
+north-east, the result stream is on the east and the test ports on the
+south. No north or south pin lies in the eastern 15% of either
 revision's width, so every one lies west of 0.85 times the narrow width. In the
 narrow revision the east pins move in with the edge and keep their order; no
 other pin moves.

@@ -13,3 +13,8 @@ r11,narrow,cfdcb3b,10_global_route (failed),0.000,0.000,0.101,111644,,,46.0,004-
 r12,base,550dcbc,8_place_repair,0.000,0.000,0.459,,,41628,40.0,004-floorplan-rework.rst
 r13,base,550dcbc,9_cts (logic checks),0.000,0.000,0.101,,,41619,40.0,006-logic-probe.rst
 r14,base,9ad49f1,10_global_route (failed),,,,70569,,,40.0,004-floorplan-rework.rst
+r15,base,bd014db,9_cts (idle power),0.000,0.000,0.101,,,41706,40.0,008-idle-power-gating.rst
+r16,base,bd014db,10_global_route (failed),0.000,0.000,0.100,46935,,41706,39.6,009-routable-outline.rst
+r17,narrow,bd014db,10_global_route (failed),0.000,0.000,0.100,107110,,41706,,009-routable-outline.rst
+r18,trial,bd014db,12_final,0.000,0.000,0.082,54,0,41706,20.6,010-trial-signoff.rst
+r19,trial,bd014db,sign-off (SIGNOFF PASS),0.352,0.000,0.113,106,0,41706,21.5,010-trial-signoff.rst
