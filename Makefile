@@ -226,10 +226,12 @@ signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN)
 # The project's own checks on one revision's final layout, with the typical
 # corner's parasitics from its sign-off run
 own-checks: $(BUILD)/12_final.odb
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=12_final
-	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=12_final
+	@status=0; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=12_final || status=1; \
+	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=12_final || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/12_final.v POWER_DIR=$(BUILD)/idle \
-	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
+	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
+	exit $$status
 
 
 # Timing groups alone, between layouts, in a folder of the build's own

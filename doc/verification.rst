@@ -93,9 +93,13 @@ latency was 11,079 cycles with six lanes (limit 12,500). Every run also
 passes in the four-state simulator.
 
 The logic and gate-level checks (size, structure, crossings, equivalence,
-gate-level runs and the RTL comparison) were run once on the clock-tree
-database in place of a routed one, and passed (run r13). They are not sign-off
-results, because the final netlist comes from the routed layout.
+gate-level runs and the RTL comparison) pass on the routed netlist of the
+trial revision, in the whole sign-off run r19 on the RTL at ``bd014db``:
+coverage was 99.3% of lines and 97.4% of branches, and 90% of the mutants
+were killed. The equivalence check proves all but 554 of its 25,898 compare
+points and covers those, the AHB read data among them, with 20,000 random
+cycles, and compares with ``scan_en`` held at 0. The base and narrow
+revisions have no routed netlist yet.
 
 Five mutants survived:
 
