@@ -72,7 +72,10 @@ went from 72,590 to 7,445 in five rounds and then stopped, reporting that the
 route does not close; a second call with wires allowed between tracks went
 from 6,363 to 9,713 and was stopped. The global route of that placement left
 10,672 gcell edges short of tracks at the flow's layer adjustments and still
-8,810 with every adjustment at 0.1 or below.
+8,810 with every adjustment at 0.1 or below. Two later probes on the kept
+recipe, one with the AHB pins spread over x = 1,000 to 1,950 um and one with a
+clock gate for each word of the result table, ended at 70,384 and 58,373
+violations after six and five rounds, and were stopped.
 
 Utilization
 -----------
