@@ -122,6 +122,10 @@ adjusted capacities are pessimistic by a wide margin here. The flow still
 requires a global route without overflow before detailed routing, which
 holds only at 20%.
 
+With the scan enable repair of ``4a0bd61`` the same recipe gives 46,704
+tracks on the base outline and 109,423 on the narrow one (runs r20 and r21,
+``make signoff`` from a clean clone).
+
 Decision
 --------
 

@@ -115,3 +115,13 @@ The idle power figure is from the second layout, with the typical corner's
 parasitics of its sign-off run; the first gave 5.058 of 34.665 mW. The scan shift check first failed on this
 layout because it did not follow the clock delay buffers that hold repair
 had put into a chain; it follows them now (``3b77ad0``).
+
+From a clean clone
+------------------
+
+``make signoff`` from a clean clone of ``c52aa83`` rebuilt the trial revision
+from the RTL and ended with ``SIGNOFF PASS mnav_trial: 29 passed``, the same
+own-check results as above and the turnaround and RTL four-state checks
+passing. It then stopped the base and narrow revisions at global routing
+(46,704 and 109,423 tracks over) and exited with a failure, as it must while
+their outlines do not route.

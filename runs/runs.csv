@@ -18,3 +18,5 @@ r16,base,bd014db,10_global_route (failed),0.000,0.000,0.100,46935,,41706,39.6,00
 r17,narrow,bd014db,10_global_route (failed),0.000,0.000,0.100,107110,,41706,,009-routable-outline.rst
 r18,trial,bd014db,12_final,0.000,0.000,0.082,54,0,41706,20.6,010-trial-signoff.rst
 r19,trial,bd014db,sign-off (SIGNOFF PASS),0.352,0.000,0.113,106,0,41706,21.5,010-trial-signoff.rst
+r20,base,bd014db,10_global_route (failed; make signoff from a clean clone at c52aa83),,,,46704,,41706,,009-routable-outline.rst
+r21,narrow,bd014db,10_global_route (failed; make signoff from a clean clone at c52aa83),,,,109423,,41706,,009-routable-outline.rst
