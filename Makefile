@@ -62,7 +62,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Layout stages, each from the checkpoint before it
 STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place 8_place_repair \
-    9_cts 10_global_route 11_detail_route 12_final 13_eco
+    9_cts 10_global_route 11_detail_route 12_final 13_eco 14_antenna
 2_floorplan_script := flow/floorplan.tcl
 2_floorplan_input := $(SYNTH_DIR)/$(DESIGN).v $(SRAM_VIEWS)
 3_pdn_script := flow/pdn.tcl
@@ -80,13 +80,23 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 9_cts_script := flow/cts.tcl
 9_cts_input := $(BUILD)/8_place_repair.odb $(SDC)
 10_global_route_script := flow/global_route.tcl
-10_global_route_input := $(BUILD)/9_cts.odb $(SDC)
+10_global_route_input := $(BUILD)/9_cts.odb $(SDC) $(BUILD)/route_mode
 11_detail_route_script := flow/detail_route.tcl
 11_detail_route_input := $(BUILD)/10_global_route.odb $(SDC)
 12_final_script := flow/final.tcl
 12_final_input := $(BUILD)/11_detail_route.odb $(SDC)
 13_eco_script := flow/eco.tcl
-13_eco_input := $(BUILD)/12_final.odb $(SDC)
+13_eco_input := $(BUILD)/12_final.odb $(SDC) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
+14_antenna_script := flow/antenna_pins.tcl
+14_antenna_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt
+
+# The route mode is an input of global routing, so that a congested route
+# (ROUTE_CONGESTED=1, see the flow settings) is never taken for a clean one.
+ROUTE_CONGESTED ?= 0
+export ROUTE_CONGESTED
+$(BUILD)/route_mode: FORCE
+	@mkdir -p $(@D)
+	@echo "route_congested $(ROUTE_CONGESTED)" | cmp -s - $@ || echo "route_congested $(ROUTE_CONGESTED)" > $@
 
 define layout_stage
 $(eval $(call stamp,$(BUILD)/hash/$(1).sha,$($(1)_script) $(COMMON) $($(1)_input)))
@@ -102,10 +112,21 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 flow: $(BUILD)/7_detail_place.odb
 
 # Routed layout and its GDS
-# The ECO stage runs only when asked, on sign-off's parasitics:
-# make eco ECO_PARASITICS=build/signoff/mnav/parasitics, then
-# make gds FINAL_STAGE=13_eco.
-FINAL_STAGE ?= 12_final
+# Every clean route ends with the timing ECO on the flow's own extraction and
+# buffers at the pins that the open tool's antenna check fails, and a
+# congested one at its final stage. The ECO can also start from sign-off's
+# parasitics: make eco ECO_PARASITICS=build/signoff/mnav/parasitics.
+FINAL_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_antenna)
+
+# Antenna check of the ECO's layout by the open tool
+# The router's own check passes side-area ratios at the SRAMs' met4 pins that
+# sign-off fails, so the open tool's check decides which pins get a buffer.
+$(BUILD)/reports/antenna_open.rpt: $(BUILD)/13_eco.odb flow/antenna_check.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	ANTENNA_DEF=$(BUILD)/13_eco.def ANTENNA_REPORT=$@.tmp \
+	    openroad -exit -no_splash -no_init -log $(BUILD)/logs/antenna_check.log flow/antenna_check.tcl > /dev/null
+	@grep "^antenna_check:" $(BUILD)/logs/antenna_check.log
+	@mv $@.tmp $@
 export ECO_PARASITICS
 layout: $(BUILD)/$(DESIGN).gds
 eco: $(BUILD)/13_eco.odb
@@ -165,7 +186,7 @@ check-floorplan-bad: $(BUILD)/3_pdn.odb
 	@echo "check-floorplan-bad: failed as expected"
 
 # Layout picture of the routed trial revision: make picture REVISION=trial
-PICTURE_STAGE ?= 12_final
+PICTURE_STAGE ?= $(FINAL_STAGE)
 picture: $(PICTURE)
 $(PICTURE): $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
 	@mkdir -p $(BUILD)/logs
@@ -205,17 +226,19 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/mnav.toml --early $(BUILD)/6_scan_stitch.def
 
 # Sign-off of the routed layout
-# Each revision is built and signed off in turn, the trial revision first,
-# since the base and narrow outlines do not route yet, and the project's own
-# checks run on each layout that reaches its final stage. The target fails if
-# any step fails, after all have run.
+# Each revision is built and signed off in turn, and the project's own checks
+# run on each final layout. The base and narrow outlines do not route, so
+# their layouts are congested routes, finished on request and signed off for
+# the record of their misses. The target fails if any step fails, after all
+# have run.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION))
 signoff:
 	@status=0; \
 	for revision in trial base narrow; do \
-	    $(MAKE) signoff-revision REVISION=$$revision || status=1; \
-	    $(MAKE) own-checks REVISION=$$revision || status=1; \
+	    congested=$$([ $$revision = trial ] && echo 0 || echo 1); \
+	    $(MAKE) signoff-revision REVISION=$$revision ROUTE_CONGESTED=$$congested || status=1; \
+	    $(MAKE) own-checks REVISION=$$revision ROUTE_CONGESTED=$$congested || status=1; \
 	done; \
 	$(MAKE) check-turnaround check-four-state || status=1; \
 	exit $$status
@@ -225,11 +248,11 @@ signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN)
 
 # The project's own checks on one revision's final layout, with the typical
 # corner's parasitics from its sign-off run
-own-checks: $(BUILD)/12_final.odb
+own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=12_final || status=1; \
-	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=12_final || status=1; \
-	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/12_final.v POWER_DIR=$(BUILD)/idle \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	exit $$status
 

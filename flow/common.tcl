@@ -51,6 +51,38 @@ proc read_flow_constraints {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Extract the routed layout for each loaded corner
+proc extract_corners {} {
+    set tech [ord::get_db_tech]
+    set channel [open $::cut_resistance_lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER (\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+)} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            set cut 0
+        }
+    }
+    close $channel
+
+    set corners [expr {$::loaded_corners eq "slow" ? {slow} : {slow fast}}]
+    foreach corner $corners {
+        extract_parasitics -ext_model_file [set ::rc_rules_$corner]
+        write_spef $::build_dir/parasitics_$corner.spef
+    }
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $::build_dir/parasitics_$corner.spef
+        }
+    } else {
+        read_spef $::build_dir/parasitics_slow.spef
+    }
+}
+
 # Setup at the slow corner and hold at the fast one where it is loaded,
 # with the worst paths, into a report
 proc report_stage_timing {name} {

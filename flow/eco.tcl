@@ -7,81 +7,90 @@ read_flow_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics where a run left them, else extract
+# A second round mends what the first round's new wires broke: a repair
+# buffer whose net is routed round a crowded channel can miss its slew limit.
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/ss_100C_1v60.spef]} {
-    read_spef -corner slow $spef_dir/ss_100C_1v60.spef
-    read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
-    puts "eco: parasitics from $spef_dir"
-} else {
-    extract_parasitics -ext_model_file $rc_rules -for_timing
-    puts "eco: parasitics extracted"
-}
-report_stage_timing 13_eco_before
-
-# Note where every cell stands
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Repair inside an incremental global route
 remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Legalize the new and resized cells alone
-# Unchanged cells are locked around the legalizer, so that the routed
-# neighbourhood keeps its wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    # Read sign-off's parasitics where a run left them, else extract
+    if {$round == 1 && $spef_dir ne "" && [file exists $spef_dir/ss_100C_1v60.spef]} {
+        read_spef -corner slow $spef_dir/ss_100C_1v60.spef
+        read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+        puts "eco: round $round, parasitics from $spef_dir"
+    } else {
+        extract_corners
+        puts "eco: round $round, parasitics extracted"
     }
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    report_stage_timing 13_eco_before_$round
 
-# Drop the wires of every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched $net 1
+    # Note where every cell stands
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    # Repair inside an incremental global route
+    # The scan enable tree is freed for this repair alone, because its nets
+    # can be routed round crowded channels as well. The margins leave room
+    # for the new wires, which are routed only after the repair.
+    global_route -start_incremental
+    keep_scan_enable_tree 0
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    keep_scan_enable_tree 1
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Legalize the new and resized cells alone
+    # Unchanged cells are locked around the legalizer, so that the routed
+    # neighbourhood keeps its wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "eco: [llength $locked] cells held, [dict size $touched] nets to route again"
-global_route -end_incremental
 
-# Route the touched nets and repair their antennas
-set drc_report $build_dir/reports/eco_drc.rpt
-file mkdir [file dirname $drc_report]
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-puts "eco: [check_antennas] antenna violations left"
+    # Drop the wires of every net on a new, resized or moved cell
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round, [llength $locked] cells held, [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    # Route the touched nets and repair their antennas
+    set drc_report $build_dir/reports/eco_drc.rpt
+    file mkdir [file dirname $drc_report]
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    puts "eco: round $round, [check_antennas] antenna violations left"
+}
 
 filler_placement $fill_cells
 global_connect
 check_placement
 save_checkpoint 13_eco
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_corners
 report_design_area
 report_stage_timing 13_eco

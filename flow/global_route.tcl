@@ -11,12 +11,18 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, failing on any overflow
+# Route, failing on any overflow unless a congested route is asked for
 set congestion_report $build_dir/reports/congestion.rpt
 file mkdir [file dirname $congestion_report]
-global_route -congestion_iterations $congestion_iterations \
-    -congestion_report_file $congestion_report -verbose
-puts "global_route: routed without overflow"
+if {$route_congested} {
+    global_route -congestion_iterations $congestion_iterations \
+        -congestion_report_file $congestion_report -verbose -allow_congestion
+    puts "global_route: congested route kept on request"
+} else {
+    global_route -congestion_iterations $congestion_iterations \
+        -congestion_report_file $congestion_report -verbose
+    puts "global_route: routed without overflow"
+}
 
 estimate_parasitics -global_routing
 report_stage_timing 10_global_route_before
@@ -31,7 +37,11 @@ repair_timing -hold -hold_margin $grt_hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+if {$route_congested} {
+    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+} else {
+    global_route -end_incremental -congestion_report_file $congestion_report
+}
 puts "global_route: repairs routed again"
 
 # Repair antennas on the global routes

@@ -57,15 +57,14 @@ set sdc_func constraints/mnav_func.sdc
 set sdc_shift constraints/mnav_shift.sdc
 
 # Floorplan: outline
-set core_width 2414.0
-set core_height 1609.0
+# Frozen at RTL freeze from the cell area of the routed trial revision, 525,899
+# um2, and taps at 1.6% of the free area: 40% then gives 1.370 mm2 of free area
+# and, with the macros, a core of 3.930 mm2 at 1.5:1.
+set core_width 2428.1
+set core_height 1618.7
 set core_margin 10.0
 set utilization_base 40.0
 set utilization_narrow 46.0
-# The trial revision has the free area that this utilization gives. At 40%
-# no placement was found that routes; 20% is the highest utilization tried
-# whose global route ended without overflow.
-set utilization_trial 20.0
 
 # Floorplan: macro field
 set sram_width 683.1
@@ -172,6 +171,11 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # Global route
+# A route whose global route overflows is finished only on request
+# (ROUTE_CONGESTED=1), so that the layout can be timed and checked. It is a
+# record of the misses and is never signed off.
+set route_congested [expr {[info exists ::env(ROUTE_CONGESTED)] ? $::env(ROUTE_CONGESTED) : 0}]
+set congested_route_rounds 12
 # Capacity is cut on the lower layers, where pin access crowds, and only in
 # the global route step, because the placer reads the same adjustments and
 # spreads cells by them.
@@ -184,11 +188,21 @@ set antenna_margin 30
 
 # Detailed route and finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set rc_rules $platform_dir/rcx_patterns.rules
+# Routed layouts are extracted with the kit's rules for each corner and the
+# cut resistances of its nominal technology LEF, as sign-off extracts them.
+# The platform's single rule file read up to 0.3 ns less setup slack than
+# sign-off on long detoured nets.
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules_slow $rcx_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules_fast $rcx_dir/rules.openrcx.sky130A.min.calibre
+set cut_resistance_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
+set eco_rounds 2
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # Narrow revision
 # The strip taken off the east edge is sized so that the free area shrinks by
@@ -203,17 +217,16 @@ if {$revision eq "narrow"} {
 }
 
 # Trial revision
-# The outline keeps 1.5:1 and grows until the free area gives the trial
-# utilization. The extra height and width go to the channels and gaps, in
-# proportion to what each carried at 40%.
+# The smallest outline at 1.5:1 found in which the same netlist routes and
+# closes timing, 13% more core area than the base revision. The extra height and width go to
+# the channels and gaps, in proportion to what each carried at 40%.
 if {$revision eq "trial"} {
-    set free_area_trial [expr {$free_area_base * $utilization_base / $utilization_trial}]
-    set core_width [expr {sqrt(1.5 * ($macro_area + $free_area_trial))}]
-    set core_height [expr {$core_width / 1.5}]
-    set west_channel 60.0
-    set column_gap 90.0
-    set south_channel 50.0
-    set coarse_channel 190.0
-    set fine_channel 190.0
+    set core_width 2584.3
+    set core_height 1722.8
+    set west_channel 43.4
+    set column_gap 53.5
+    set south_channel 39.0
+    set coarse_channel 140.3
+    set fine_channel 140.3
     set north_density 30
 }

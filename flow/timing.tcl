@@ -17,7 +17,7 @@ source $rc_script
 switch $parasitics {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extraction { extract_parasitics -ext_model_file $rc_rules -for_timing }
+    extraction { extract_corners }
 }
 puts "timing: $stage $mode, $parasitics parasitics, $clocks clocks"
 
