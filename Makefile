@@ -62,7 +62,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Layout stages, each from the checkpoint before it
 STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place 8_place_repair \
-    9_cts 10_global_route 11_detail_route 12_final 13_eco 14_antenna
+    9_cts 10_global_route 11_detail_route 12_final 13_eco 14_finish
 2_floorplan_script := flow/floorplan.tcl
 2_floorplan_input := $(SYNTH_DIR)/$(DESIGN).v $(SRAM_VIEWS)
 3_pdn_script := flow/pdn.tcl
@@ -87,8 +87,8 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 12_final_input := $(BUILD)/11_detail_route.odb $(SDC)
 13_eco_script := flow/eco.tcl
 13_eco_input := $(BUILD)/12_final.odb $(SDC) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-14_antenna_script := flow/antenna_pins.tcl
-14_antenna_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt
+14_finish_script := flow/finish.tcl
+14_finish_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt
 
 # The route mode is an input of global routing, so that a congested route
 # (ROUTE_CONGESTED=1, see the flow settings) is never taken for a clean one.
@@ -113,10 +113,11 @@ flow: $(BUILD)/7_detail_place.odb
 
 # Routed layout and its GDS
 # Every clean route ends with the timing ECO on the flow's own extraction and
-# buffers at the pins that the open tool's antenna check fails, and a
-# congested one at its final stage. The ECO can also start from sign-off's
+# the finishing fixes: buffers at the pins that the open tool's antenna check
+# fails and a free site between cells that break npc spacing. A congested
+# route ends at its final stage. The ECO can also start from sign-off's
 # parasitics: make eco ECO_PARASITICS=build/signoff/mnav/parasitics.
-FINAL_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_antenna)
+FINAL_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_finish)
 
 # Antenna check of the ECO's layout by the open tool
 # The router's own check passes side-area ratios at the SRAMs' met4 pins that

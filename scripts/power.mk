@@ -8,7 +8,7 @@ endif
 # without a clock tree. Without a SPEF, the DEF of the same stage gives the
 # placement that parasitics are estimated from.
 POWER_DIR ?= build/idle
-POWER_STAGES := 14_antenna 13_eco 12_final 11_detail_route 10_global_route 9_cts
+POWER_STAGES := 14_finish 13_eco 12_final 11_detail_route 10_global_route 9_cts
 POWER_NETLIST ?= $(firstword $(wildcard $(POWER_STAGES:%=$(BUILD)/%.v)) $(BUILD)/7_detail_place.v)
 POWER_SPEF ?=
 POWER_DEF ?= $(if $(POWER_SPEF),,$(POWER_NETLIST:.v=.def))

@@ -1,4 +1,4 @@
-# Buffers at the pins that the open tool's antenna check fails
+# Finishing fixes
 
 source flow/common.tcl
 load_checkpoint 13_eco {slow fast}
@@ -23,7 +23,7 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-puts "antenna_pins: [dict size $pins] pins over a ratio"
+puts "finish: [dict size $pins] pins over a ratio"
 
 # Drive each pin from a buffer of its own beside it
 # A diode beside a macro pin was not always joined to the pin's met4 wire in
@@ -48,9 +48,46 @@ dict for {pin net_name} $pins {
     dict set reroute [[$iterm getNet] getName] 1
 }
 
-# Legalize the buffers alone and route their nets again
+# Part abutting cells whose implant shapes break npc.2
+# An o21ai_0 beside an and2_0 left the npc spacing short on the trial layout,
+# so each such pair gets a free site between its cells.
+set npc_pairs {{sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x $inst]
+}
+set parted {}
+dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+        lassign [lindex $cells [expr {$index - 1}]] left_x left
+        lassign [lindex $cells $index] right_x right
+        if {$left_x + [[$left getMaster] getWidth] != $right_x} continue
+        set pair [list [[$left getMaster] getName] [[$right getMaster] getName]]
+        foreach known $npc_pairs {
+            if {$pair eq $known || $pair eq [lreverse $known]} {
+                lappend parted $right
+            }
+        }
+    }
+}
+foreach inst $parted {
+    set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] 1
+        }
+    }
+}
+puts "finish: [llength $parted] cells parted from a neighbour for npc spacing"
+
+# Legalize the new and parted cells alone and route their nets again
 set locked {}
 foreach inst [$block getInsts] {
+    if {$inst in $parted} continue
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -69,15 +106,15 @@ foreach net_name [dict keys $reroute] {
     }
 }
 global_route -end_incremental
-set drc_report $build_dir/reports/antenna_drc.rpt
+set drc_report $build_dir/reports/finish_drc.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 filler_placement $fill_cells
 global_connect
 check_placement
-save_checkpoint 14_antenna
+save_checkpoint 14_finish
 
 extract_corners
 report_design_area
-report_stage_timing 14_antenna
+report_stage_timing 14_finish
