@@ -35,16 +35,17 @@ it. Bench runs are named by their ``+test`` argument.
      - A channel of about 30 um between the west column and the core edge,
        which also holds capture.
      - Floorplan check in CI; the trial revision routes with no router, DRC
-       or LVS violation (run r19). The base outline does not route yet, for
-       reasons other than the west channel (``runs/009-routable-outline.rst``)
+       or LVS violation (runs r19 and r25). The frozen outline does not
+       route, for reasons other than the west channel
+       (``runs/011-frozen-outline.rst``)
    * - 4. The compute units do not fit the east region, above all in the
        narrow revision.
      - high
      - Area is budgeted by region against the narrow outline, with the
        compute units also in the east parts of the wider inner channels.
-     - Region budget in the plan; trial placement of the narrow outline,
-       which places at 46% but does not route. The finding stands open: the
-       base outline does not route either (``runs/009-routable-outline.rst``)
+     - Region budget in the plan; the narrow outline places at 46% but does
+       not route (run r26). The finding stands open: the base outline does
+       not route either (``runs/011-frozen-outline.rst``)
    * - 5. A north or south pin at 2,000 um is legal in the base outline and
        inside the keep-out of the narrow one.
      - medium

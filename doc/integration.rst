@@ -14,14 +14,18 @@ Views
 and the merged GDS (``build/mnav/mnav.gds``); ``make layout REVISION=narrow``
 builds the same under ``build/mnav/narrow/``. The constraints are
 ``constraints/mnav_func.sdc`` and ``constraints/mnav_shift.sdc`` for both
-revisions. The abstract (LEF), the timing views (Liberty) and the extracted
-parasitics (SPEF) are written from the routed layout, which does not exist
-yet for either revision: their outlines do not route (see
-``runs/009-routable-outline.rst``). Until the outline is settled, the trial
-revision (``make layout REVISION=trial``, under ``build/mnav/trial/``) is a
-routed and signed-off stand-in for floorplanning the top, larger than the
-block will be: 2,815.20 x 1,884.96 um of die against 2,434.32 x 1,632.00 um for the
-specification's outline.
+revisions.
+
+The outline is frozen: a die of 2,448.12 x 1,640.16 um for the base revision
+and 2,338.18 x 1,640.16 um for the narrow one, with the pins where the
+floorplan script puts them. Neither outline routes (see
+``runs/011-frozen-outline.rst``), so no abstract (LEF), timing view
+(Liberty) or extracted parasitics (SPEF) of them is released, and
+``make ROUTE_CONGESTED=1`` gives only a layout with routing shorts, for the
+record of its misses. The trial revision (``make layout REVISION=trial``,
+under ``build/mnav/trial/``) is a routed stand-in for floorplanning the top:
+a die of 2,604.52 x 1,743.52 um, 13% more core area than the frozen outline,
+with the same pin order on every edge.
 
 Supplies and layers
 -------------------

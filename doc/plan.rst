@@ -225,10 +225,11 @@ Utilization is the placed standard-cell area (logic, buffers, clock tree and
 taps, without fill or decap) over the core area that the macros leave free. The
 project's floorplan check measures it.
 
-At the first full pass, with an estimated 0.53 mm2 of cells, 40% gives 1.33
-mm2 of free area. With 2.56 mm2 of macros (nine of 683.1 x 416.54 um) the core
-is about 3.89 mm2, or 2,414 x 1,609 um at 1.5:1. The measured area replaces
-this estimate when the outline is frozen.
+At the first full pass, with an estimated 0.53 mm2 of cells, 40% gave 1.33
+mm2 of free area and a core of 2,414 x 1,609 um. At RTL freeze the measured
+area replaced the estimate (see RTL freeze below): 40% of the free area gives
+a core of 2,427.88 x 1,618.40 um, with 2.56 mm2 of macros (nine of 683.1 x
+416.54 um).
 
 The macros stand in three rows of three, one row for each bank and the three
 sets along each row. A channel of 30 um separates the west column from the core
@@ -248,25 +249,29 @@ are flush with the core edge or at least 14 um from it, because shorter rows
 get no tap.
 
 This outline does not route. The routing demand exceeds the horizontal
-supply of the whole core: the channels, 359 um high in all, carry every
+supply of the whole core: the channels, about 370 um high in all, carry every
 horizontal wire west of the east region, and the read network's 576 captured
 bits and the register file's 3,400 flops take half of the wire length. No
-placement was found whose global route ends without overflow, and a detailed
-route started as a probe did not converge. The detailed router closes from
-about 33% utilization down, and the global route ends without overflow at
-20% (``runs/009-routable-outline.rst``). The outline is therefore not frozen.
+placement was found whose global route ends without overflow
+(``runs/009-routable-outline.rst``). At the frozen outline the global route
+leaves 57,644 tracks over capacity, and a detailed route finished on request
+stops with 17,421 violations (``runs/011-frozen-outline.rst``).
 
 Trial revision
 ~~~~~~~~~~~~~~
 
 The trial revision (``make REVISION=trial``, ``signoff/mnav_trial.toml``)
-lays out the base revision's netlist in an outline whose free area gives 20%
-utilization, 2,795 x 1,863 um at 1.5:1, so that every stage after global
-routing and the whole sign-off run on a real layout. Its extra height and
-width go to the channels and gaps: west channel 60 um, column gaps 90 um,
-south channel 50 um, inner channels 190 um. The north strip is held to 30%
-density, which keeps the complex correlator in the east region. It misses the
-specification's utilization by design, and the floorplan check says so.
+lays out the same netlist in the smallest outline at 1.5:1 found in which it
+routes and meets timing and the electrical limits: a core of 2,584.28 x
+1,721.76 um, 13% more core area than the frozen outline, where the placed
+cells fill 30.9% of the free area. Its extra height and width go to the
+channels and gaps: west channel 43.4 um, column gaps 53.5 um, south channel
+39.0 um, inner channels 140.3 um. The north strip is held to 30% density,
+which keeps the complex correlator and the register file in the east region.
+Outlines down to 2,499.64 x 1,667.36 um (35.9%) route, but leave slew and
+setup misses on wires led round the crowded channels
+(``runs/011-frozen-outline.rst``). The trial misses the specification's
+utilization, and the floorplan check says so.
 
 Region budget
 ~~~~~~~~~~~~~
@@ -343,3 +348,36 @@ channels.
 The static drop limit is 3% of the supply on each rail, 54 mV at 1.8 V, with 3
 mW counted for every SRAM. Nine SRAMs draw 27 mW, about 15 mA, and the standard
 cells add an estimated 10 to 20 mA at full load.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bd014db``, the last change to ``rtl/``, and with
+it the outline of both revisions. The outline follows from the cell area
+measured on the routed trial layout of run r19, because no layout of the
+frozen outline itself routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 41,706
+   * - Measured cell area (routed, without taps, fill or decap)
+     - 525,899 um2
+   * - Taps at a 14 um pitch
+     - 1.6% of the free area
+   * - Free area at 40%
+     - 525,899 / (0.40 - 0.016) = 1.370 mm2
+   * - Core area with the macros (2.561 mm2)
+     - 3.930 mm2
+   * - Base core and die at 1.5:1
+     - 2,427.88 x 1,618.40 um and 2,448.12 x 1,640.16 um
+   * - Narrow core and die, free area 40/46 of the base
+     - 2,317.94 x 1,618.40 um and 2,338.18 x 1,640.16 um
+
+The core is snapped to the placement site (0.46 um) and the row height
+(2.72 um), and the die adds a margin of about 10 um on each side. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.

@@ -94,12 +94,12 @@ passes in the four-state simulator.
 
 The logic and gate-level checks (size, structure, crossings, equivalence,
 gate-level runs and the RTL comparison) pass on the routed netlist of the
-trial revision, in the whole sign-off run r19 on the RTL at ``bd014db``:
+trial revision, in the whole sign-off runs r19 and r25 on the RTL at
+``bd014db``, and on the congested route of the base revision (r23):
 coverage was 99.3% of lines and 97.4% of branches, and 90% of the mutants
 were killed. The equivalence check proves all but 554 of its 25,898 compare
 points and covers those, the AHB read data among them, with 20,000 random
-cycles, and compares with ``scan_en`` held at 0. The base and narrow
-revisions have no routed netlist yet.
+cycles, and compares with ``scan_en`` held at 0.
 
 Five mutants survived:
 

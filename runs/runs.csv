@@ -20,3 +20,8 @@ r18,trial,bd014db,12_final,0.000,0.000,0.082,54,0,41706,20.6,010-trial-signoff.r
 r19,trial,bd014db,sign-off (SIGNOFF PASS),0.352,0.000,0.113,106,0,41706,21.5,010-trial-signoff.rst
 r20,base,bd014db,10_global_route (failed; make signoff from a clean clone at c52aa83),,,,46704,,41706,,009-routable-outline.rst
 r21,narrow,bd014db,10_global_route (failed; make signoff from a clean clone at c52aa83),,,,109423,,41706,,009-routable-outline.rst
+r22,base,bd014db,12_final (congested route on request; frozen outline),-0.083,-0.111,-0.023,57644,17421,41706,41.3,011-frozen-outline.rst
+r23,base,bd014db,sign-off (SIGNOFF FAIL; congested route),-0.107,-0.107,0.078,57644,4637,41706,41.3,011-frozen-outline.rst
+r24,trial,bd014db,14_finish (2584.28 x 1721.76 um core),0.000,0.000,0.142,17075,0,41706,30.9,011-frozen-outline.rst
+r25,trial,bd014db,sign-off (SIGNOFF PASS),0.754,0.000,0.126,17075,0,41706,30.9,011-frozen-outline.rst
+r26,narrow,bd014db,sign-off (SIGNOFF FAIL; congested route of the frozen narrow outline),-0.100,-0.323,-0.012,75356,7227,41706,47.1,011-frozen-outline.rst

@@ -1,7 +1,7 @@
 include = ["signoff/mnav.limits.toml", "signoff/mnav_design.toml"]
 
-# The trial revision is laid out from the base revision's netlist in a
-# larger outline, at the utilization where the detailed route converged
+# The trial revision is laid out from the base revision's netlist in the
+# smallest larger outline found whose route meets timing
 [vars]
 build = "build/mnav"
 
