@@ -244,8 +244,12 @@ signoff:
 	$(MAKE) check-turnaround check-four-state || status=1; \
 	exit $$status
 
+# Only SIGNOFF PASS counts: an open verdict, whose misses are all on the
+# pending list, still fails the target.
 signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "signoff-revision: $(REVISION) is not signed off"; exit 1; }
 
 # The project's own checks on one revision's final layout, with the typical
 # corner's parasitics from its sign-off run

@@ -174,12 +174,33 @@ Narrow revision
 The narrow revision at its frozen outline (2,317.94 x 1,618.40 um core)
 leaves 75,356 tracks over capacity in global routing, where 1,733 nets must
 cross a cut of 1,105 tracks around the two north macros of the middle column.
-Its congested route stopped with 25,190 violations after 9 rounds, and the
+Its congested route stopped with 25,190 violations after 7 rounds, and the
 whole sign-off run on it (r26) failed on routing (23,732 router violations,
 16,073 shorts), DRC (7,227), LVS (158 shorts, 1 open), antennas (1,003 nets),
 setup (-0.100 ns at 4 endpoints), hold (-0.012 ns on one scan path) and slew
 (104 pins over at ss_100C_1v60). Clocks, power, IR drop and the logic checks
 passed.
+
+From a clean clone
+------------------
+
+``make signoff`` from a clean clone of the commit that records these runs
+rebuilt the trial layout bit for bit (the same ``final.def``) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mnav_trial: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN mnav (not signed off): 20 passed; open: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record
+   SIGNOFF OPEN mnav_narrow (not signed off): 21 passed; open: routing, antenna, drc, lvs, parasitics, slack, electrical, record
+   idle / full load = 5.765 / 36.565 mW = 15.8%   (trial)
+   idle / full load = 5.863 / 35.651 mW = 16.4%   (base)
+   idle / full load = 5.954 / 36.414 mW = 16.4%   (narrow)
+
+Every figure of the base and narrow runs equalled r23 and r26. The target
+failed on the own checks' misses: utilization of the trial and idle power of
+all three layouts. An open verdict exits with 0, so the target now also
+fails on any verdict other than SIGNOFF PASS. The lock check was not applicable there,
+since the clone has no locked limits beside it.
 
 Not checked
 -----------
