@@ -90,3 +90,9 @@ max = 12
 figure = "estimate_latency_excess_cycles"
 value = "bench_estimate_latency_cycles - max(11500 - 500 * (bench_lag_lanes - 8), 11500 - 375 * (bench_lag_lanes - 8))"
 max = 0
+
+# Outline fixed at RTL freeze: 1.5:1 at 40% utilization of the free area,
+# die 2,448.12 x 1,640.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 4015310
