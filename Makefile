@@ -285,3 +285,4 @@ FORCE:
 
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/handoff.mk

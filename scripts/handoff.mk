@@ -1,0 +1,77 @@
+# Hand-off views
+
+# The views are taken from a finished layout and its sign-off parasitics,
+# and no layout stage is run for them: make handoff REVISION=narrow
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_STAGE := 14_finish
+HANDOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(DESIGN).gds $(SRAM_VIEWS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+    HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+
+.PHONY: handoff handoff-views
+
+# The views take seconds, so they run on two threads.
+handoff handoff-views $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%: THREADS := 2
+
+handoff: handoff-views
+	@ls -l $(HANDOFF_VIEWS)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Layout, GDS and parasitics that the views are taken from
+# None of them is a prerequisite, because each has a layout rule behind it
+# that would start the flow. A missing one stops the hand-off instead.
+$(HANDOFF_WORK)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_INPUTS); do \
+	    [ -f $$file ] || { echo "handoff: $$file is missing; finish and sign off the $(REVISION) layout first"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_INPUTS) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "handoff: inputs of $(REVISION) changed"; fi
+
+# GDS
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(BUILD)/$(DESIGN).gds $@
+
+# Abstract and netlists
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF_WORK)/inputs.sha flow/handoff_abstract.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	@$(HANDOFF_ENV) $(call route,flow/handoff_abstract.tcl,$(BUILD)/logs/handoff_abstract.log) \
+	    || { tail -20 $(BUILD)/logs/handoff_abstract.log; exit 1; }
+	@grep "^handoff:" $(BUILD)/logs/handoff_abstract.log
+
+# Constraints of each mode
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_constraints.tcl constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D) $(BUILD)/logs
+	@MODE=$* $(HANDOFF_ENV) $(call route,flow/handoff_constraints.tcl,$(BUILD)/logs/handoff_sdc_$*.log) \
+	    || { tail -20 $(BUILD)/logs/handoff_sdc_$*.log; exit 1; }
+	@grep "^handoff:" $(BUILD)/logs/handoff_sdc_$*.log
+
+# Timing model of each corner, each in a session of its own
+# With several corners loaded, the fast model took the slow corner's clock
+# to output delays. The drivers of the ports are left out of the model's
+# constraints, because the model would add them to every input arc.
+$(HANDOFF_WORK)/$(DESIGN)_model.sdc: constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/inputs.sha flow/handoff_model.tcl $(HANDOFF_WORK)/$(DESIGN)_model.sdc
+	@mkdir -p $(@D) $(BUILD)/logs
+	@CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/$(DESIGN)_model.sdc $(HANDOFF_ENV) \
+	    $(call route,flow/handoff_model.tcl,$(BUILD)/logs/handoff_model_$*.log) \
+	    || { tail -20 $(BUILD)/logs/handoff_model_$*.log; exit 1; }
+	@grep "^handoff:" $(BUILD)/logs/handoff_model_$*.log
+
+# Sign-off parasitics of each corner
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(HANDOFF_PARASITICS)/$*.spef $@
