@@ -11,17 +11,19 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_READS := gds abstract netlist $(addprefix liberty_,$(HANDOFF_CORNERS)) $(addprefix spef_,$(HANDOFF_CORNERS)) \
+    $(addprefix sdc_,$(HANDOFF_MODES))
 HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(DESIGN).gds $(SRAM_VIEWS) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
     HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-read
 
 # The views take seconds, so they run on two threads.
-handoff handoff-views $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%: THREADS := 2
+handoff handoff-views handoff-read $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%: THREADS := 2
 
-handoff: handoff-views
+handoff: handoff-read
 	@ls -l $(HANDOFF_VIEWS)
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -75,3 +77,32 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/inputs.sha flow/handoff_model.tcl $(
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D)
 	cp $(HANDOFF_PARASITICS)/$*.spef $@
+
+# Read-back of each view by the tool that consumes it
+# A read passes on exit status 0 with every check passed, and for OpenSTA
+# with no warning either, since a name that the netlist lacks is only a
+# warning there.
+read_layout = LEF=$(1) NETLIST=$(2) openroad -exit -no_splash -threads 2 -log $(3) scripts/handoff_read_layout.tcl > /dev/null
+read_timing = VIEW=$(1) CORNER=$(2) VIEW_FILE=$(3) NETLIST=$(HANDOFF)/$(DESIGN).v READ_WORK=$(HANDOFF_WORK) \
+    sta -no_splash -threads 2 -exit scripts/handoff_read_timing.tcl > $(4) 2>&1 && ! grep -q "^Warning\|^Error" $(4)
+read_gds = klayout -zz -rd GDS=$(1) -rd LEF=$(2) -r scripts/handoff_read_gds.py > $(3) 2>&1
+
+read_gds_command = $(call read_gds,$(HANDOFF)/$(DESIGN).gds,$(HANDOFF)/$(DESIGN).lef,$(1))
+read_abstract_command = $(call read_layout,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN).v,$(1))
+read_netlist_command = $(call read_layout,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN).pg.v,$(1))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval read_liberty_$(corner)_command = \
+    $$(call read_timing,liberty,$(corner),$(HANDOFF)/$(DESIGN)_$(corner).lib,$$(1))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval read_spef_$(corner)_command = \
+    $$(call read_timing,spef,$(corner),$(HANDOFF)/$(DESIGN)_$(corner).spef,$$(1))))
+$(foreach mode,$(HANDOFF_MODES),$(eval read_sdc_$(mode)_command = \
+    $$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF)/$(DESIGN)_$(mode).sdc,$$(1))))
+
+handoff-read: $(addprefix $(HANDOFF_WORK)/read_,$(addsuffix .pass,$(HANDOFF_READS)))
+
+$(HANDOFF_WORK)/read_%.pass: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl scripts/handoff_read_timing.tcl \
+    scripts/handoff_read_gds.py
+	@echo "handoff read: $*"
+	@$(call read_$*_command,$(HANDOFF_WORK)/read_$*.log) || { grep -h "^handoff read\|Error\|Warning" $(HANDOFF_WORK)/read_$*.log | head -20; \
+	    echo "handoff read: $* FAIL"; exit 1; }
+	@grep -h "^handoff read" $(HANDOFF_WORK)/read_$*.log
+	@touch $@
