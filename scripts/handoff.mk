@@ -18,10 +18,10 @@ HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(DESIGN).gds $(SRAM_VIE
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
     HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 
-.PHONY: handoff handoff-views handoff-read
+.PHONY: handoff handoff-views handoff-read handoff-bad
 
 # The views take seconds, so they run on two threads.
-handoff handoff-views handoff-read $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%: THREADS := 2
+handoff handoff-views handoff-read handoff-bad $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%: THREADS := 2
 
 handoff: handoff-read
 	@ls -l $(HANDOFF_VIEWS)
@@ -106,3 +106,52 @@ $(HANDOFF_WORK)/read_%.pass: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl sc
 	    echo "handoff read: $* FAIL"; exit 1; }
 	@grep -h "^handoff read" $(HANDOFF_WORK)/read_$*.log
 	@touch $@
+
+# Each read-back must fail on a doctored copy of its view
+# $(call expect_read_failure,READ_COMMAND,LOG,REASON)
+expect_read_failure = if $(1); then echo "$@: the read passed a bad view"; exit 1; fi; \
+    grep -q "$(3)" $(2) || { tail -5 $(2); echo "$@: the read failed, but not on '$(3)'"; exit 1; }; \
+    grep -h -m 3 "$(3)" $(2); echo "$@: failed as expected"
+
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_CASES := gds abstract netlist liberty spef sdc
+.PHONY: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
+
+handoff-bad: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
+
+# GDS cut off halfway
+handoff-bad-gds: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN).gds) / 2 )) $(HANDOFF)/$(DESIGN).gds > $(HANDOFF_BAD)/$(DESIGN).gds
+	@$(call expect_read_failure,$(call read_gds,$(HANDOFF_BAD)/$(DESIGN).gds,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_BAD)/gds.log),$(HANDOFF_BAD)/gds.log,end-of-file)
+
+# Abstract without the pin of result_tlast
+handoff-bad-abstract: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@sed '/^  PIN result_tlast$$/,/^  END result_tlast$$/d' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	@$(call expect_read_failure,$(call read_layout,$(HANDOFF_BAD)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN).v,$(HANDOFF_BAD)/abstract.log),$(HANDOFF_BAD)/abstract.log,ports .*FAIL)
+
+# Netlist with one cell's power pin on ground
+handoff-bad-netlist: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@sed '0,/\.VPWR(vccd1)/s//.VPWR(vssd1)/' $(HANDOFF)/$(DESIGN).pg.v > $(HANDOFF_BAD)/$(DESIGN).pg.v
+	@$(call expect_read_failure,$(call read_layout,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_BAD)/$(DESIGN).pg.v,$(HANDOFF_BAD)/netlist.log),$(HANDOFF_BAD)/netlist.log,supplies .*FAIL)
+
+# Fast model whose result_tlast pin lost its name
+handoff-bad-liberty: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@sed 's/pin("result_tlast")/pin("result_last")/' $(HANDOFF)/$(DESIGN)_ff_n40C_1v95.lib > $(HANDOFF_BAD)/$(DESIGN)_ff_n40C_1v95.lib
+	@$(call expect_read_failure,$(call read_timing,liberty,ff_n40C_1v95,$(HANDOFF_BAD)/$(DESIGN)_ff_n40C_1v95.lib,$(HANDOFF_BAD)/liberty.log),$(HANDOFF_BAD)/liberty.log,ports .*FAIL)
+
+# Slow parasitics without their first net
+handoff-bad-spef: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	    $(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef > $(HANDOFF_BAD)/$(DESIGN)_ss_100C_1v60.spef
+	@$(call expect_read_failure,$(call read_timing,spef,ss_100C_1v60,$(HANDOFF_BAD)/$(DESIGN)_ss_100C_1v60.spef,$(HANDOFF_BAD)/spef.log),$(HANDOFF_BAD)/spef.log,annotated .*FAIL)
+
+# Functional constraints on a port that the block does not have
+handoff-bad-sdc: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@sed 's/echo_tvalid/echo_valid/' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	@$(call expect_read_failure,$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,$(HANDOFF_BAD)/sdc.log),$(HANDOFF_BAD)/sdc.log,echo_valid.*not found)
