@@ -155,3 +155,12 @@ handoff-bad-sdc: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_BAD)
 	@sed 's/echo_tvalid/echo_valid/' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
 	@$(call expect_read_failure,$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,$(HANDOFF_BAD)/sdc.log),$(HANDOFF_BAD)/sdc.log,echo_valid.*not found)
+
+# East pin order for the image former, written into the integration notes
+# Pins are fixed at the floorplan and no later stage moves them, so any
+# stage's DEF of both revisions serves: make east-pins EAST_PINS_STAGE=2_floorplan
+EAST_PINS_STAGE ?= final
+.PHONY: east-pins
+east-pins:
+	python3 scripts/east_pin_table.py --base $(BUILD_ROOT)/$(EAST_PINS_STAGE).def \
+	    --narrow $(BUILD_ROOT)/narrow/$(EAST_PINS_STAGE).def --document doc/integration.rst
