@@ -59,8 +59,8 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_constraints.
 	@grep "^handoff:" $(BUILD)/logs/handoff_sdc_$*.log
 
 # Timing model of each corner, each in a session of its own
-# With several corners loaded, the fast model took the slow corner's clock
-# to output delays. The drivers of the ports are left out of the model's
+# With several corners loaded, the writer gives the fast model the slow
+# corner's delays. The drivers of the ports are left out of the model's
 # constraints, because the model would add them to every input arc.
 $(HANDOFF_WORK)/$(DESIGN)_model.sdc: constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
