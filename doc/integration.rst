@@ -418,5 +418,5 @@ Not checked
   compared with the top's rules.
 - The hand-off GDS is a copy of the flow's GDS. It was not checked for DRC or
   LVS on its own, only by the sign-off run of the layout it came from.
-- IR drop with the top's supply points, and the narrow revision's power and
-  IR figures, are not measured.
+- IR drop with the top's supply points is not measured, and the narrow
+  revision's power and IR figures are not recorded.
