@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 set handoff_dir $::env(HANDOFF_DIR)
+
+# Read the finished layout
 read_db $build_dir/$::env(HANDOFF_STAGE).odb
 puts "handoff: read $build_dir/$::env(HANDOFF_STAGE).odb"
 

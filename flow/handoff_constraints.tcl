@@ -18,6 +18,7 @@ foreach corner $corners {
     read_spef -corner $corner $parasitics_dir/$corner.spef
 }
 
+# Resolve the mode's constraints on the layout
 set ::clock_tree_built 1
 read_sdc [set sdc_$mode]
 set written $::env(HANDOFF_DIR)/mnav_$mode.sdc
