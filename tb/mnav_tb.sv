@@ -279,6 +279,11 @@ module mnav_tb;
   int          ready_hold        = 0;
   int          ready_percent     = 100;
 
+  // Windows in which the estimator must rest, for clock checks outside this bench
+  bit idle_window    = 1'b0;
+  bit capture_window = 1'b0;
+  bit run_over       = 1'b0;
+
   // Packet-status poller
   bit poll_running      = 1'b0;
   bit poll_finished     = 1'b0;
@@ -1011,8 +1016,10 @@ module mnav_tb;
       repeat (200) @(posedge clk);
       note("idle window: capture at full rate, estimator at rest, bus quiet");
       $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+      idle_window = 1'b1;
       ended = pings_ended;
       send_ping(1);
+      idle_window = 1'b0;
       $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
       @(posedge clk);
       if (pings_ended != ended + 1)
@@ -1984,6 +1991,7 @@ module mnav_tb;
       result_word = 0;
       packet_announced = 1'b0;
       waiting_pings = 0;
+      capture_window = 1'b0;
     end else if (checks_on) begin
       // Result words
       if (result_tvalid === 1'b1) begin
@@ -2012,9 +2020,10 @@ module mnav_tb;
         Bench::fail($sformatf("echo_tready high while %0d finished ping(s) wait for the result stream",
                               waiting_pings));
 
-      // Echo beats
+      // Echo beats; a ping's capture runs from its first beat to its last
       if (echo_tvalid === 1'b1 && echo_tready === 1'b1) begin
         beats_taken++;
+        capture_window = !echo_tlast;
         if (echo_tlast) begin
           pings_ended++;
           waiting_pings++;
@@ -2093,6 +2102,10 @@ module mnav_tb;
 
     repeat (4) @(posedge clk);
     Bench::expect_no_packets("at the end of the run");
+
+    // Give monitors bound in from outside the bench their last word
+    run_over = 1'b1;
+    #(DRIVE_DELAY);
     Bench::note("done");
     $display("BENCH PASS");
     $finish;
