@@ -998,6 +998,84 @@ module mnav_tb;
       expect_no_packets(moment);
     endtask
 
+    // Poll BLOCK while the results of a ping are posted. Every word must go from its old value to
+    // its new one once, and in block order. The words are read from the last down, so a word read
+    // later in a sweep was posted earlier and must already be new when a higher one is.
+    static task automatic watch_block_posts(int ping, string moment);
+      logic [31:0] old_values [BLOCKS];
+      bit          moved      [BLOCKS];
+      int          sweeps;
+      int          pending;
+      int          changing;
+      longint      deadline;
+
+      old_values = block_values;
+      changing = 0;
+      for (int block = 0; block < BLOCKS; block++) begin
+        moved[block] = 1'b0;
+        if (expected_block(ping, block) !== old_values[block])
+          changing++;
+      end
+      sweeps = 0;
+      deadline = clk_cycle + PING_BEATS + latency_limit() + 1000;
+
+      do begin
+        bit newer_seen;
+        bus_claim();
+        for (int block = BLOCKS - 1; block >= 0; block--)
+          bus_add(REG_BLOCK + 12'(4 * block), 1'b0, '0);
+        bus_run();
+        expect_all_okay();
+        bus_release();
+        sweeps++;
+
+        // Judge the sweep from the first word read to the last
+        pending = 0;
+        newer_seen = 1'b0;
+        for (int slot = 0; slot < BLOCKS; slot++) begin
+          int          block;
+          logic [31:0] value;
+          logic [31:0] new_value;
+          block = BLOCKS - 1 - slot;
+          value = transfer_rdata[slot];
+          new_value = expected_block(ping, block);
+          if (moved[block]) begin
+            if (value !== new_value)
+              fail($sformatf("BLOCK[%0d] %s changed again, to %s, after taking its new value %s", block, moment,
+                             block_text(value), block_text(new_value)));
+          end else if (value === new_value) begin
+            moved[block] = 1'b1;
+          end else if (value === old_values[block]) begin
+            if (newer_seen)
+              fail($sformatf("BLOCK[%0d] %s still holds its old value after a later block took its new one",
+                             block, moment));
+            pending++;
+          end else begin
+            fail($sformatf("BLOCK[%0d] %s holds %s, neither the old %s nor the new %s", block, moment,
+                           block_text(value), block_text(old_values[block]), block_text(new_value)));
+          end
+          if (moved[block] && new_value !== old_values[block])
+            newer_seen = 1'b1;
+        end
+      end while (pending > 0 && clk_cycle < deadline);
+
+      if (pending > 0)
+        fail($sformatf("%0d BLOCK words %s never took their new values", pending, moment));
+      note($sformatf("BLOCK watched over %0d sweeps: %0d words changed once each, in block order",
+                     sweeps, changing));
+    endtask
+
+    // As fill_and_estimate, with BLOCK watched while the estimate is posted
+    static task automatic fill_and_watch(int fill, string moment);
+      note($sformatf("ping %0d fills and ping %0d is estimated %s, BLOCK watched", fill, fill + 1, moment));
+      play_pings(fill, fill, 0, 1'b0, 0, 1'b1);
+      fork
+        send_ping(fill + 1);
+        watch_block_posts(fill + 1, $sformatf("while ping %0d is posted", fill + 1));
+      join
+      check_ping(fill + 1, 1);
+    endtask
+
     // Tests
 
     static task automatic run_workload();
@@ -1835,7 +1913,7 @@ module mnav_tb;
       expect_silence(tlast_cycle, "from a ping processed while ENABLE was cleared");
       check_blocks_against("while ENABLE is clear");
       enable_core();
-      fill_and_estimate(3, "after ENABLE was set again");
+      fill_and_watch(3, "after ENABLE was set again");
     endtask
 
   endclass
