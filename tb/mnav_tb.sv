@@ -1076,6 +1076,51 @@ module mnav_tb;
       check_ping(fill + 1, 1);
     endtask
 
+    // Reset the fabric while the core is active, then write a locked register and read STATUS at
+    // once: the reset clears ENABLE, and the core stops well within the minimum reset length.
+    static task automatic fabric_reset_while_active(int points);
+      for (int point = 0; point < points; point++) begin
+        logic [31:0] value;
+        bit          completed;
+        string       moment;
+
+        moment = $sformatf("in the first cycles after ahb_hresetn with the core active (point %0d)", point);
+        send_beats(ping_start[0], 64 + 16 * point, 0, completed);
+        repeat (point) @(posedge clk);
+
+        // Even points write first, odd points read STATUS first
+        value = 32'h6A00_0000 + 32'(point);
+        bus_claim();
+        if (point % 2 == 1)
+          bus_add(REG_STATUS, 1'b0, '0);
+        bus_add(REG_COEF + 12'(4 * 9), 1'b1, value);
+        bus_add(REG_STATUS, 1'b0, '0);
+        bus_add(REG_COEF + 12'(4 * 9), 1'b0, '0);
+        reset_and_run(FABRIC_RESET_MIN);
+        expect_all_okay();
+        for (int index = 0; index < transfer_count; index++) begin
+          if (transfers[index].address == REG_STATUS && transfer_rdata[index] !== '0)
+            fail($sformatf("STATUS reads 0x%08h in cycle %0d %s, expected 0", transfer_rdata[index], index + 1,
+                           moment));
+        end
+        if (transfer_rdata[transfer_count - 1] !== value)
+          fail($sformatf("COEF[9] reads 0x%08h after a write %s, expected 0x%08h",
+                         transfer_rdata[transfer_count - 1], moment, value));
+        bus_release();
+
+        forget_pings();
+        repeat (SETTLE_HCLK) @(posedge hclk);
+        check_register(REG_STATUS, '0, moment);
+        if (echo_tready !== 1'b0)
+          fail($sformatf("echo_tready high %s", moment));
+        expect_no_packets(moment);
+        note($sformatf("point %0d: locked write taken and STATUS 0 in the first cycles after ahb_hresetn", point));
+
+        configure();
+        enable_core();
+      end
+    endtask
+
     // Tests
 
     static task automatic run_workload();
@@ -1229,6 +1274,9 @@ module mnav_tb;
       configure();
       enable_core();
       fill_and_estimate(4, "after the second fabric reset");
+
+      note("ahb_hresetn pulsed at its minimum length with the core active in mid-capture");
+      fabric_reset_while_active(4);
     endtask
 
     static task automatic run_reset_both();
