@@ -72,7 +72,10 @@ and checks the stream and AHB-Lite protocol rules by assertions.
    * - ``reset_core``, ``reset_fabric``, ``reset_both``
      - Each reset alone at its minimum length in mid-capture and
        mid-processing, both together at random moments, an access in the
-       first cycle after each reset
+       first cycle after each reset. ``reset_fabric`` also resets the fabric
+       four times with the core active in mid-capture, and from the first
+       cycle after it writes a locked coefficient and reads STATUS, which must
+       read 0
    * - ``reset_crossing``
      - Each reset swept over every cycle of a block-result post and a packet
        post
@@ -81,7 +84,63 @@ and checks the stream and AHB-Lite protocol rules by assertions.
        unmapped addresses, irq
    * - ``stream_errors``, ``backpressure``, ``cases``, ``enable``
      - The model cases, random backpressure on both streams, ENABLE cleared
-       mid-ping
+       mid-ping. ``enable`` also reads all 48 BLOCK words over and over while
+       its last estimate is posted: each word must move from its old value to
+       its new one exactly once, and in block order
+
+The bench also marks two windows for the clock gate checks below: the idle
+window of the ``idle`` run (``idle_window``), and the capture of each ping
+from its first beat to its last (``capture_window``).
+
+Clock gate checks
+-----------------
+
+The sign-off bench sees the design only at its ports, because it is also run
+on the netlists, so it cannot see whether a unit's clock stops.
+``tb/mnav_tb_clock_gates.sv`` binds a monitor into every instance of the clock
+gate wrapper ``mnav_clock_gate`` and of the SRAM wrapper ``mnav_sram``, and
+checks the clocking rules of the plan (Clocks, resets and modes) in the
+``idle`` and ``workload`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Rule
+   * - Idle window
+     - Only the capture unit's gates and the macros' port 0 gates give edges.
+       Every other gate, the register file's included, stays closed.
+   * - Capture of a ping
+     - The gates of the lag array, the complex correlator, the fit and the
+       read network (port 0 gates aside) stay closed.
+   * - Whole run
+     - A macro's ``clk0`` rises only with ``csb0`` low, that is with a write
+       or a fine read of that macro.
+
+Gates are found by the wrapper's module name, so a new gate is judged without
+a change here. A gate is placed in its unit group by the instance names
+``u_echo_capture``, ``u_gate_port0``, ``u_lag_array``,
+``u_complex_correlator``, ``u_motion_fit`` and ``u_read_network`` in its
+path. A gate under none of these names (the sequencer, the result stream, the
+fabric bridge and the register file today) is held only to the idle rule.
+The monitors read the bench's ``checks_on``, ``idle_window``,
+``capture_window``, ``run_over``, ``clocks_running`` and ``test_name``.
+At the end of each run they print every gate with its clock and its edges in
+all, in capture and in the idle window.
+
+The checks are not part of the sign-off bench and are not run by make or CI.
+To run them, build the bench with the monitors added and run both tests::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+        -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+        --top-module mnav_tb -o bench --Mdir build/gates/obj -j 4 \
+        tb/models/*.sv RTL_FILES tb/mnav_tb_protocol.sv tb/mnav_tb.sv \
+        tb/mnav_tb_clock_gates.sv
+    build/gates/obj/bench +test=idle
+    build/gates/obj/bench +test=workload
+
+``RTL_FILES`` stands for the ``files`` list of ``design.json``. A run passes
+with ``every gate kept its rule`` and ``BENCH PASS``.
 
 Results
 -------
@@ -101,27 +160,146 @@ were killed. The equivalence check proves all but 554 of its 25,898 compare
 points and covers those, the AHB read data among them, with 20,000 random
 cycles, and compares with ``scan_en`` held at 0.
 
-Five mutants survived:
+The tests for the five survivors of those runs were measured with
+``--only bench,coverage,mutants`` on the RTL at ``34d8cd7``, which this work
+leaves unchanged. Because the ``reset_fabric`` run now fails (see Known
+misses), the measurement ran the bench with the first-cycle STATUS read of
+the odd points left out, so that STATUS is read in the second cycle only.
+Coverage and the mutant figures did not move, and the same five mutants
+survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the new tests
+   * - Bench runs passed
+     - 11 of 11
+     - 11 of 11
+   * - Simulation time of all runs
+     - 7.7 s
+     - 9.2 s
+   * - Lines, branches covered
+     - 99.3%, 97.4%
+     - 99.3%, 97.4%
+   * - Mutants caught (all, control)
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+With the final bench, ``signoff run --only design,bench`` passes 14 of the
+15 bench items and fails ``run/test=reset_fabric``, in 9.0 s of simulation.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off command numbers its mutants; the numbers below are those of
+the draw with the default seed.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
-   * - A clock gate's test enable stuck at 1
-     - It only stops the gating, which changes power, not behaviour
-   * - ``u_fabric_bridge.u_active_sync.q`` without reset
-     - The synchronizer input is already low when the fabric reset ends, so
-       the output is low by the first access
-   * - ``test_mode`` stuck at 1 in the fabric reset source
-     - The core then sees the fabric reset one ``hclk`` cycle earlier, which
-       no port rule fixes to the cycle
-   * - ``u_lag_array.u_peak.lag`` without reset
-     - The clock runs during reset, and the search's own restart sets the
-       same value
-   * - ``~block_ack`` stuck at 1 in the fabric's block write strobe
-     - The held data is written again with the same value
+     - Test added
+     - Outcome and reason
+   * - 15: the test enable of the fit's clock gate
+       (``u_motion_fit.u_clock_gate``) stuck at 1
+     - Clock gate checks
+     - Killed by the clock gate checks, in the ``idle`` and ``workload`` runs
+       alike: ``mnav_tb.dut.u_motion_fit.u_clock_gate gives an edge while a
+       ping is captured and its unit rests`` at 1,499.9 ns. It survives in
+       the sign-off bench, because the fit's registers all have enables and
+       no port shows the extra edges.
+   * - 16: ``u_fabric_bridge.u_active_sync.q`` never reset
+     - Fabric reset with the core active, a locked write and STATUS reads
+       from the first cycle after it
+     - Not killed, and no port rule can kill it. The output flop copies the
+       first stage on every ``hclk`` edge, and the first stage keeps its
+       reset, so the output is 0 from the first ``hclk`` edge of the reset.
+       The fabric reset lasts at least three ``hclk`` cycles, and while it is
+       asserted no output of the slave depends on CORE_ACTIVE.
+   * - 18: ``test_mode`` stuck at 1 in the fabric reset source
+     - None
+     - Not killed. The interface document (Resets) does fix the cycle: the
+       fabric reset reaches the core one ``hclk`` cycle later. But the core
+       uses that reset only for the sending ends of the two handshakes, and
+       no port shows them. The core stops through ENABLE's own synchronizer,
+       which the mutant does not touch. At the assertion, the fabric ends
+       are reset at once, so a post in flight is lost either way and BLOCK
+       and LAST_* are cleared. At the release, the core posts nothing until
+       ENABLE has been written and has passed its synchronizer, which is
+       after the staged release has reached the core.
+   * - 101: ``u_lag_array.u_peak.lag`` never reset
+     - None beyond the ``reset_core`` run, whose core reset lands in
+       mid-processing and whose next estimate is compared with the model
+     - Not killed, and no port rule can kill it. During a core reset the
+       ENABLE synchronizer is held in reset, so the search sees an abort, and
+       the lag array's clock gate is open in reset. The first ``clk`` edge of
+       the reset therefore restarts the search and sets the lag to -16. The
+       core reset lasts at least four ``clk`` cycles.
+   * - 107: ``~block_ack`` stuck at 1 in the fabric's block write strobe
+     - BLOCK watched over the bus while an estimate is posted
+     - Not killed, and no port rule can kill it. The core loads new held
+       data only when its request and the synchronized acknowledge are both
+       low, which is after the fabric has seen the request fall. Every extra
+       write therefore stores the value already in the word. A reset of
+       either domain returns both ends to idle, and the core posts nothing
+       new before the fabric's receiving end is clear, because each minimum
+       reset length covers the synchronizers.
 
-Each of these is a weakness of the testbench, not a proven equivalence: no
-run measures power, the cycle at which the core sees a fabric reset, or
-repeated writes of one post.
+Every new check was seen to fail on a faulty copy of the RTL built in
+``build/``. No mutant of the sign-off draw is caught by the new bench
+checks, so these copies stand in for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Faulty copy
+     - Failure
+   * - Resting unit in capture
+     - Fit gate's test enable at 1
+     - ``u_motion_fit.u_clock_gate gives an edge while a ping is captured``
+   * - Idle window
+     - Register file's bus gate test enable at 1
+     - ``u_register_file.u_bus_gate gives an edge in the idle window``
+   * - Port 0 clock
+     - Macro 6's port 0 gate test enable at 1
+     - ``u_sram_s2_b0: clk0 rises with csb0 high``
+   * - BLOCK holds old or new
+     - Posts of blocks 40 to 46 also written into the next word
+     - ``BLOCK[41] ... holds w 62152 tau -180, neither the old ... nor the
+       new``, a fault that the bench before this check passes
+   * - BLOCK changes once
+     - Late posts also written into the previous word
+     - ``BLOCK[19] ... changed again``
+   * - BLOCK in block order
+     - A late post of block 30 dropped
+     - ``BLOCK[30] ... still holds its old value after a later block took
+       its new one``
+   * - BLOCK complete
+     - A late post of block 47 dropped
+     - ``1 BLOCK words ... never took their new values``
+   * - STATUS in the first cycles after a fabric reset
+     - The RTL itself
+     - ``STATUS reads 0x00000004 in cycle 1``
+
+The coefficient read-back and the ``echo_tready`` check after the fabric
+reset with the core active were not seen to fail.
+
+Known misses
+~~~~~~~~~~~~
+
+After a fabric reset alone at its minimum length, STATUS reads
+``0x00000004`` (CORE_IN_RESET) in the first cycle, although the core is not
+in reset and the register table gives 0 as STATUS's reset value. It reads 0
+from the second cycle on. The fabric's copy of the core reset state
+(``u_fabric_bridge.u_core_reset_sync``) restarts in the reset state, so that
+a fabric reset never sets IRQ_STATUS.CORE_RESET, and takes two ``hclk``
+edges to clear. Either the RTL or the interface document must change. Until
+then the ``reset_fabric`` run fails and stands in the pending list, and
+coverage and mutants cannot be judged, because both need every run to pass.
+
+The clock gate checks would also catch a stuck gate in any other unit, but
+they do not run in CI, and the idle-power figure is still measured only on
+the netlist.
