@@ -140,7 +140,8 @@ To run them, build the bench with the monitors added and run both tests::
     build/gates/obj/bench +test=workload
 
 ``RTL_FILES`` stands for the ``files`` list of ``design.json``. A run passes
-with ``every gate kept its rule`` and ``BENCH PASS``.
+with ``every gate kept its rule`` and ``BENCH PASS``. The four-state simulator
+runs the same files, and its ``idle`` run passes too.
 
 Results
 -------
@@ -293,7 +294,8 @@ Known misses
 After a fabric reset alone at its minimum length, STATUS reads
 ``0x00000004`` (CORE_IN_RESET) in the first cycle, although the core is not
 in reset and the register table gives 0 as STATUS's reset value. It reads 0
-from the second cycle on. The fabric's copy of the core reset state
+from the second cycle on, in Verilator and in the four-state simulator
+alike. The fabric's copy of the core reset state
 (``u_fabric_bridge.u_core_reset_sync``) restarts in the reset state, so that
 a fabric reset never sets IRQ_STATUS.CORE_RESET, and takes two ``hclk``
 edges to clear. Either the RTL or the interface document must change. Until
