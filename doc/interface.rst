@@ -551,6 +551,14 @@ slave uses it without a synchronizer and takes a transfer in the first cycle
 after it rises. It reaches the core one ``hclk`` cycle later, from an ``hclk`` register
 through a two-flop reset synchronizer.
 
+STATUS.CORE_IN_RESET is the core's reset state brought into the ``hclk``
+domain by a two-flop synchronizer that ``ahb_hresetn`` sets, so that a fabric
+reset never sets IRQ_STATUS.CORE_RESET by itself. After ``ahb_hresetn`` alone,
+a read of STATUS whose address phase is in the first cycle after the release
+therefore returns CORE_IN_RESET as 1, and a read in any later cycle returns 0.
+After both resets it stays 1 until the release of ``rst_n`` has passed the
+synchronizer.
+
 A reset loses at most the transfer in flight on a handshake: a post that the
 fabric has captured before the reset reached it is delivered once; any other is
 lost. No post is delivered twice, and none with mixed data. A transfer on the
