@@ -1083,6 +1083,7 @@ module mnav_tb;
         logic [31:0] value;
         bit          completed;
         string       moment;
+        int          cycle;
 
         moment = $sformatf("in the first cycles after ahb_hresetn with the core active (point %0d)", point);
         send_beats(ping_start[0], 64 + 16 * point, 0, completed);
@@ -1098,10 +1099,16 @@ module mnav_tb;
         bus_add(REG_COEF + 12'(4 * 9), 1'b0, '0);
         reset_and_run(FABRIC_RESET_MIN);
         expect_all_okay();
+
+        // CORE_IN_RESET reads 1 only for an address phase in the first cycle after the release
+        cycle = 1;
         for (int index = 0; index < transfer_count; index++) begin
-          if (transfers[index].address == REG_STATUS && transfer_rdata[index] !== '0)
-            fail($sformatf("STATUS reads 0x%08h in cycle %0d %s, expected 0", transfer_rdata[index], index + 1,
-                           moment));
+          logic [31:0] expected;
+          expected = cycle == 1 ? STATUS_CORE_IN_RESET : '0;
+          if (transfers[index].address == REG_STATUS && transfer_rdata[index] !== expected)
+            fail($sformatf("STATUS reads 0x%08h in cycle %0d %s, expected 0x%08h", transfer_rdata[index], cycle,
+                           moment, expected));
+          cycle += 1 + transfer_waits[index];
         end
         if (transfer_rdata[transfer_count - 1] !== value)
           fail($sformatf("COEF[9] reads 0x%08h after a write %s, expected 0x%08h",
@@ -1114,7 +1121,7 @@ module mnav_tb;
         if (echo_tready !== 1'b0)
           fail($sformatf("echo_tready high %s", moment));
         expect_no_packets(moment);
-        note($sformatf("point %0d: locked write taken and STATUS 0 in the first cycles after ahb_hresetn", point));
+        note($sformatf("point %0d: locked write taken and STATUS as given in the first cycles after ahb_hresetn", point));
 
         configure();
         enable_core();
