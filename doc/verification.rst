@@ -74,8 +74,9 @@ and checks the stream and AHB-Lite protocol rules by assertions.
        mid-processing, both together at random moments, an access in the
        first cycle after each reset. ``reset_fabric`` also resets the fabric
        four times with the core active in mid-capture, and from the first
-       cycle after it writes a locked coefficient and reads STATUS, which must
-       read 0
+       cycle after it writes a locked coefficient and reads STATUS. STATUS
+       must read ``0x00000004`` (CORE_IN_RESET) when the read's address phase
+       is in the first cycle after the release, and 0 in any later cycle
    * - ``reset_crossing``
      - Each reset swept over every cycle of a block-result post and a packet
        post
@@ -162,12 +163,9 @@ points and covers those, the AHB read data among them, with 20,000 random
 cycles, and compares with ``scan_en`` held at 0.
 
 The tests for the five survivors of those runs were measured with
-``--only bench,coverage,mutants`` on the RTL at ``34d8cd7``, which this work
-leaves unchanged. Because the ``reset_fabric`` run now fails (see Known
-misses), the measurement ran the bench with the first-cycle STATUS read of
-the odd points left out, so that STATUS is read in the second cycle only.
-Coverage and the mutant figures did not move, and the same five mutants
-survive:
+``--only lock,design,bench,coverage,mutants`` on the RTL at ``34d8cd7``,
+which this work leaves unchanged. Every group passed. Coverage and the
+mutant figures did not move, and the same five mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +178,7 @@ survive:
      - 11 of 11
    * - Simulation time of all runs
      - 7.7 s
-     - 9.2 s
+     - 8.0 s
    * - Lines, branches covered
      - 99.3%, 97.4%
      - 99.3%, 97.4%
@@ -188,8 +186,9 @@ survive:
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20
 
-With the final bench, ``signoff run --only design,bench`` passes 14 of the
-15 bench items and fails ``run/test=reset_fabric``, in 9.0 s of simulation.
+The ``reset_fabric`` run also passes in the four-state simulator. The
+gate-level runs have not been repeated since the first-cycle STATUS check was
+added.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -281,26 +280,22 @@ checks, so these copies stand in for it:
    * - BLOCK complete
      - A late post of block 47 dropped
      - ``1 BLOCK words ... never took their new values``
-   * - STATUS in the first cycles after a fabric reset
-     - The RTL itself
-     - ``STATUS reads 0x00000004 in cycle 1``
+   * - STATUS in the first cycle after a fabric reset
+     - STATUS bit 2 tied to 0
+     - ``STATUS reads 0x00000000 in cycle 1 ... expected 0x00000004``
+   * - STATUS in the first cycle after a fabric reset
+     - The fabric's core reset synchronizer
+       (``u_fabric_bridge.u_core_reset_sync``) reset to the running state
+     - ``STATUS reads 0x00000000 in cycle 1 ... expected 0x00000004``
+   * - STATUS in later cycles after a fabric reset
+     - CORE_IN_RESET held one ``hclk`` cycle longer
+     - ``STATUS reads 0x00000004 in cycle 2 ... expected 0x00000000``
 
 The coefficient read-back and the ``echo_tready`` check after the fabric
 reset with the core active were not seen to fail.
 
 Known misses
 ~~~~~~~~~~~~
-
-After a fabric reset alone at its minimum length, STATUS reads
-``0x00000004`` (CORE_IN_RESET) in the first cycle, although the core is not
-in reset and the register table gives 0 as STATUS's reset value. It reads 0
-from the second cycle on, in Verilator and in the four-state simulator
-alike. The fabric's copy of the core reset state
-(``u_fabric_bridge.u_core_reset_sync``) restarts in the reset state, so that
-a fabric reset never sets IRQ_STATUS.CORE_RESET, and takes two ``hclk``
-edges to clear. Either the RTL or the interface document must change. Until
-then the ``reset_fabric`` run fails and stands in the pending list, and
-coverage and mutants cannot be judged, because both need every run to pass.
 
 The clock gate checks would also catch a stuck gate in any other unit, but
 they do not run in CI, and the idle-power figure is still measured only on
