@@ -17,6 +17,9 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # Simulator on a few threads: $(call simulate_threads,FILE_LIST,TOP,SEED,THREADS)
 simulate_threads = $(call simulate,$(1),$(2),$(3)) --threads $(4) --build-threads $(4)
 
+# Bench with its time unit, on a few threads: $(call simulate_bench,FILE_LIST,TOP,SEED,THREADS)
+simulate_bench = $(call simulate_threads,$(1),$(2),$(3),$(4)) --timescale 1ns/1ps
+
 # Equivalence of a netlist to the RTL: $(call prove,NETLIST,WORK_DIR,RTL_FILES)
 prove = tclsh tools/equiv.tcl $(1) $(2) $(3)
 
