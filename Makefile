@@ -273,7 +273,7 @@ test:
 	signoff run signoff/mnav.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	$(MAKE) ci
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
-	    check-four-state-bad check-scan check-scan-bad
+	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad
 
 versions:
 	@$(TOOL_VERSIONS)

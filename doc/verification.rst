@@ -129,20 +129,28 @@ The monitors read the bench's ``checks_on``, ``idle_window``,
 At the end of each run they print every gate with its clock and its edges in
 all, in capture and in the idle window.
 
-The checks are not part of the sign-off bench and are not run by make or CI.
-To run them, build the bench with the monitors added and run both tests::
+The checks are not part of the sign-off bench. They are one of the project's
+own checks, and ``make test`` runs them:
 
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-        -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-        --top-module mnav_tb -o bench --Mdir build/gates/obj -j 4 \
-        tb/models/*.sv RTL_FILES tb/mnav_tb_protocol.sv tb/mnav_tb.sv \
-        tb/mnav_tb_clock_gates.sv
-    build/gates/obj/bench +test=idle
-    build/gates/obj/bench +test=workload
+.. list-table::
+   :header-rows: 1
 
-``RTL_FILES`` stands for the ``files`` list of ``design.json``. A run passes
-with ``every gate kept its rule`` and ``BENCH PASS``. The four-state simulator
-runs the same files, and its ``idle`` run passes too.
+   * - Target
+     - What it does
+   * - ``make check-clock-gates``
+     - Builds the bench with the monitors and the RTL of ``design.json`` and
+       runs the ``idle`` and ``workload`` tests on 4 threads
+       (``scripts/clock_gate_check.py``)
+   * - ``make check-clock-gates-bad``
+     - Runs the ``workload`` test on a copy of the RTL in
+       ``build/checks/clock_gates/bad/`` whose fit gate enable is tied to 1,
+       and passes only if the check fails on that gate in capture
+
+A run passes when the simulator exits with 0 within 300 s, no line reports an
+error, a fatal error, a broken gate rule or ``BENCH FAIL``, the monitors found
+at least one gate and one macro and report ``every gate kept its rule``, and
+the last line is ``BENCH PASS``. The logs are kept in
+``build/checks/clock_gates/``. The two runs take a few seconds.
 
 Results
 -------
@@ -297,6 +305,5 @@ reset with the core active were not seen to fail.
 Known misses
 ~~~~~~~~~~~~
 
-The clock gate checks would also catch a stuck gate in any other unit, but
-they do not run in CI, and the idle-power figure is still measured only on
-the netlist.
+The clock gate checks judge the RTL only, and the idle-power figure is still
+measured only on the netlist.

@@ -5,9 +5,10 @@
 CHECKS_DIR := build/checks
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 SCAN_DIR := $(CHECKS_DIR)/scan
+CLOCK_GATES_DIR := $(CHECKS_DIR)/clock_gates
 
 .PHONY: check-turnaround check-turnaround-bad check-four-state check-four-state-netlist check-four-state-bad \
-    check-scan check-scan-bad
+    check-scan check-scan-bad check-clock-gates check-clock-gates-bad
 
 # Run a check that must fail, and fail unless it does for the reason given: $(call expect_failure,COMMAND,LOG,REASON)
 expect_failure = mkdir -p $(dir $(2)); \
@@ -52,3 +53,21 @@ scan_bad_run = $(call scan_run,bad,tests/cases/scan_stuck_chain.v)
 
 check-scan-bad:
 	@$(call expect_failure,$(scan_bad_run),$(SCAN_DIR)/bad_run.log,chain 3: does not flush)
+
+# Gated clocks at rest in the idle and workload runs, on the RTL
+clock_gates_run = scripts/clock_gate_check.py --list $(CLOCK_GATES_DIR)/$(1).f \
+    --simulate "$(call simulate_bench,$(CLOCK_GATES_DIR)/$(1).f,mnav_tb,1,4)"
+
+check-clock-gates:
+	$(call clock_gates_run,rtl)
+
+# The fit's gate held open is clocked while a ping is captured
+CLOCK_GATES_BAD := $(CLOCK_GATES_DIR)/bad/motion_fit.sv
+
+$(CLOCK_GATES_BAD): rtl/motion_fit.sv
+	@mkdir -p $(@D)
+	sed 's/\.enable      (fit_enable),/.enable      (1'"'"'b1),/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the fit's gate enable was not found"; rm $@; exit 1; }
+
+check-clock-gates-bad: $(CLOCK_GATES_BAD)
+	@$(call expect_failure,$(call clock_gates_run,bad) --tests workload --swap $(CLOCK_GATES_BAD),$(CLOCK_GATES_DIR)/bad_run.log,u_motion_fit.u_clock_gate gives an edge while a ping is captured)
