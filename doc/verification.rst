@@ -194,9 +194,10 @@ mutant figures did not move, and the same five mutants survive:
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20
 
-The ``reset_fabric`` run also passes in the four-state simulator. The
-gate-level runs have not been repeated since the first-cycle STATUS check was
-added.
+The ``reset_fabric`` run also passes in the four-state simulator, and on the
+synthesis netlist from three random starts and from all ones. The sign-off
+gate-level runs on the final netlist have not been repeated since the
+first-cycle STATUS check was added.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
