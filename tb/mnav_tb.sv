@@ -279,6 +279,11 @@ module mnav_tb;
   int          ready_hold        = 0;
   int          ready_percent     = 100;
 
+  // Windows in which the estimator must rest, for clock checks outside this bench
+  bit idle_window    = 1'b0;
+  bit capture_window = 1'b0;
+  bit run_over       = 1'b0;
+
   // Packet-status poller
   bit poll_running      = 1'b0;
   bit poll_finished     = 1'b0;
@@ -993,6 +998,136 @@ module mnav_tb;
       expect_no_packets(moment);
     endtask
 
+    // Poll BLOCK while the results of a ping are posted. Every word must go from its old value to
+    // its new one once, and in block order. The words are read from the last down, so a word read
+    // later in a sweep was posted earlier and must already be new when a higher one is.
+    static task automatic watch_block_posts(int ping, string moment);
+      logic [31:0] old_values [BLOCKS];
+      bit          moved      [BLOCKS];
+      int          sweeps;
+      int          pending;
+      int          changing;
+      longint      deadline;
+
+      old_values = block_values;
+      changing = 0;
+      for (int block = 0; block < BLOCKS; block++) begin
+        moved[block] = 1'b0;
+        if (expected_block(ping, block) !== old_values[block])
+          changing++;
+      end
+      sweeps = 0;
+      deadline = clk_cycle + PING_BEATS + latency_limit() + 1000;
+
+      do begin
+        bit newer_seen;
+        bus_claim();
+        for (int block = BLOCKS - 1; block >= 0; block--)
+          bus_add(REG_BLOCK + 12'(4 * block), 1'b0, '0);
+        bus_run();
+        expect_all_okay();
+        bus_release();
+        sweeps++;
+
+        // Judge the sweep from the first word read to the last
+        pending = 0;
+        newer_seen = 1'b0;
+        for (int slot = 0; slot < BLOCKS; slot++) begin
+          int          block;
+          logic [31:0] value;
+          logic [31:0] new_value;
+          block = BLOCKS - 1 - slot;
+          value = transfer_rdata[slot];
+          new_value = expected_block(ping, block);
+          if (moved[block]) begin
+            if (value !== new_value)
+              fail($sformatf("BLOCK[%0d] %s changed again, to %s, after taking its new value %s", block, moment,
+                             block_text(value), block_text(new_value)));
+          end else if (value === new_value) begin
+            moved[block] = 1'b1;
+          end else if (value === old_values[block]) begin
+            if (newer_seen)
+              fail($sformatf("BLOCK[%0d] %s still holds its old value after a later block took its new one",
+                             block, moment));
+            pending++;
+          end else begin
+            fail($sformatf("BLOCK[%0d] %s holds %s, neither the old %s nor the new %s", block, moment,
+                           block_text(value), block_text(old_values[block]), block_text(new_value)));
+          end
+          if (moved[block] && new_value !== old_values[block])
+            newer_seen = 1'b1;
+        end
+      end while (pending > 0 && clk_cycle < deadline);
+
+      if (pending > 0)
+        fail($sformatf("%0d BLOCK words %s never took their new values", pending, moment));
+      note($sformatf("BLOCK watched over %0d sweeps: %0d words changed once each, in block order",
+                     sweeps, changing));
+    endtask
+
+    // As fill_and_estimate, with BLOCK watched while the estimate is posted
+    static task automatic fill_and_watch(int fill, string moment);
+      note($sformatf("ping %0d fills and ping %0d is estimated %s, BLOCK watched", fill, fill + 1, moment));
+      play_pings(fill, fill, 0, 1'b0, 0, 1'b1);
+      fork
+        send_ping(fill + 1);
+        watch_block_posts(fill + 1, $sformatf("while ping %0d is posted", fill + 1));
+      join
+      check_ping(fill + 1, 1);
+    endtask
+
+    // Reset the fabric while the core is active, then write a locked register and read STATUS at
+    // once: the reset clears ENABLE, and the core stops well within the minimum reset length.
+    static task automatic fabric_reset_while_active(int points);
+      for (int point = 0; point < points; point++) begin
+        logic [31:0] value;
+        bit          completed;
+        string       moment;
+        int          cycle;
+
+        moment = $sformatf("in the first cycles after ahb_hresetn with the core active (point %0d)", point);
+        send_beats(ping_start[0], 64 + 16 * point, 0, completed);
+        repeat (point) @(posedge clk);
+
+        // Even points write first, odd points read STATUS first
+        value = 32'h6A00_0000 + 32'(point);
+        bus_claim();
+        if (point % 2 == 1)
+          bus_add(REG_STATUS, 1'b0, '0);
+        bus_add(REG_COEF + 12'(4 * 9), 1'b1, value);
+        bus_add(REG_STATUS, 1'b0, '0);
+        bus_add(REG_COEF + 12'(4 * 9), 1'b0, '0);
+        reset_and_run(FABRIC_RESET_MIN);
+        expect_all_okay();
+
+        // CORE_IN_RESET reads 1 only for an address phase in the first cycle after the release
+        cycle = 1;
+        for (int index = 0; index < transfer_count; index++) begin
+          logic [31:0] expected;
+          expected = cycle == 1 ? STATUS_CORE_IN_RESET : '0;
+          if (transfers[index].address == REG_STATUS && transfer_rdata[index] !== expected)
+            fail($sformatf("STATUS reads 0x%08h in cycle %0d %s, expected 0x%08h", transfer_rdata[index], cycle,
+                           moment, expected));
+          cycle += 1 + transfer_waits[index];
+        end
+        if (transfer_rdata[transfer_count - 1] !== value)
+          fail($sformatf("COEF[9] reads 0x%08h after a write %s, expected 0x%08h",
+                         transfer_rdata[transfer_count - 1], moment, value));
+        bus_release();
+
+        forget_pings();
+        repeat (SETTLE_HCLK) @(posedge hclk);
+        check_register(REG_STATUS, '0, moment);
+        if (echo_tready !== 1'b0)
+          fail($sformatf("echo_tready high %s", moment));
+        expect_no_packets(moment);
+        note($sformatf("point %0d: locked write taken and STATUS as given in the first cycles after ahb_hresetn", point));
+
+        configure();
+        enable_core();
+      end
+    endtask
+
     // Tests
 
     static task automatic run_workload();
@@ -1011,8 +1146,10 @@ module mnav_tb;
       repeat (200) @(posedge clk);
       note("idle window: capture at full rate, estimator at rest, bus quiet");
       $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+      idle_window = 1'b1;
       ended = pings_ended;
       send_ping(1);
+      idle_window = 1'b0;
       $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
       @(posedge clk);
       if (pings_ended != ended + 1)
@@ -1144,6 +1281,9 @@ module mnav_tb;
       configure();
       enable_core();
       fill_and_estimate(4, "after the second fabric reset");
+
+      note("ahb_hresetn pulsed at its minimum length with the core active in mid-capture");
+      fabric_reset_while_active(4);
     endtask
 
     static task automatic run_reset_both();
@@ -1828,7 +1968,7 @@ module mnav_tb;
       expect_silence(tlast_cycle, "from a ping processed while ENABLE was cleared");
       check_blocks_against("while ENABLE is clear");
       enable_core();
-      fill_and_estimate(3, "after ENABLE was set again");
+      fill_and_watch(3, "after ENABLE was set again");
     endtask
 
   endclass
@@ -1984,6 +2124,7 @@ module mnav_tb;
       result_word = 0;
       packet_announced = 1'b0;
       waiting_pings = 0;
+      capture_window = 1'b0;
     end else if (checks_on) begin
       // Result words
       if (result_tvalid === 1'b1) begin
@@ -2012,9 +2153,10 @@ module mnav_tb;
         Bench::fail($sformatf("echo_tready high while %0d finished ping(s) wait for the result stream",
                               waiting_pings));
 
-      // Echo beats
+      // Echo beats; a ping's capture runs from its first beat to its last
       if (echo_tvalid === 1'b1 && echo_tready === 1'b1) begin
         beats_taken++;
+        capture_window = !echo_tlast;
         if (echo_tlast) begin
           pings_ended++;
           waiting_pings++;
@@ -2093,6 +2235,10 @@ module mnav_tb;
 
     repeat (4) @(posedge clk);
     Bench::expect_no_packets("at the end of the run");
+
+    // Give monitors bound in from outside the bench their last word
+    run_over = 1'b1;
+    #(DRIVE_DELAY);
     Bench::note("done");
     $display("BENCH PASS");
     $finish;
