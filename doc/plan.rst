@@ -198,6 +198,20 @@ registers. The clock tree step places every such gate beside its clock pin
 and keeps it there, because the tree builder would otherwise move each gate
 to its registers and stretch the trunk across the core.
 
+The register file's two tables, the coefficients and the block results (48
+words each, 3,072 flip-flops), are gated in two levels. Each table has a gate
+at the ``hclk`` pin that opens for a write to the table, and behind it each
+word has a gate of its own that opens only for a write to that word, so the
+words load without a hold multiplexer. Every table and word gate also opens
+in reset. The clock tree step moves only the gates clocked straight from a
+clock pin and leaves the word gates beside their words. In idle only the two
+table gates see a running clock, and the padding that balances the word
+gates is put behind the table gates, not on the trunk.
+
+The RTL instantiates 123 gates: 27 clocked from the pins (24 on ``clk`` and 3
+on ``hclk``) and the 96 word gates. Synthesis infers 13 more for register
+enables, so the netlist has 136.
+
 Capture writes one of the nine macros on each beat. Its data word is held in
 one register for each bank row, clocked only for a write to that row, so that
 a beat drives the din0 wires of one row rather than a bus to all nine macros.
@@ -381,3 +395,31 @@ The core is snapped to the placement site (0.46 um) and the row height
 (2.72 um), and the die adds a margin of about 10 um on each side. After the
 freeze, an RTL change needs a reason from a report, a review or a failing
 test, and its commit names that reason.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record "Routing demand at the macro field cuts" found that the register
+file holds a third of the cell area and, with the read network, about half
+of the wire length. The RTL was changed for it as below. The figures are
+from synthesis, whose area includes the nine SRAMs (2,560,846 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Area (um2)
+     - Standard-cell area (um2)
+   * - Frozen (``bd014db``)
+     - 41,706
+     - 2,977,324
+     - 416,478
+   * - Two-level gating of the register file's tables
+     - 40,053
+     - 2,963,116
+     - 402,270
+
+The two-level gating removes the hold multiplexers of the block-result words,
+which synthesis had kept (1,536 flip-flops), while the coefficient words had
+already been given inferred gates behind their table gate.

@@ -7,12 +7,16 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Unit clock gates
+# Only gates clocked straight from a clock pin count. The register file's
+# word gates sit behind their table gate and stay beside their words, so
+# that their gated clocks stay short and the padding that balances them is
+# put behind the table gate rather than on the trunk.
 set unit_gates {}
 foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && \
-        [string match $unit_gate_pattern [string map {\\ {}} [$inst getName]]]} {
-        lappend unit_gates $inst
-    }
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {![string match $unit_gate_pattern [string map {\\ {}} [$inst getName]]]} continue
+    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
+    lappend unit_gates $inst
 }
 puts "cts: [llength $unit_gates] unit clock gates"
 

@@ -263,14 +263,19 @@ module register_file #(
   end
 
   // Gate the table clocks
-  // The coefficient and result words take a clock only while one of them is
-  // written, so that their 3,072 flops rest while the bus is quiet. The
-  // clocks also run in reset, so that every word sees its reset in a
-  // two-state start.
-  logic coef_clock_enable;
-  logic block_clock_enable;
-  logic coef_clk;
-  logic block_clk;
+  // Each table has a gate at the clock root and each word a second gate
+  // behind it, opened only for a write to that word, so the words load
+  // without a hold multiplexer and in idle only the two table gates see a
+  // running clock. Every gate also opens in reset, so that every word sees
+  // its reset in a two-state start.
+  logic              coef_clock_enable;
+  logic              block_clock_enable;
+  logic              coef_clk;
+  logic              block_clk;
+  logic [BLOCKS-1:0] coef_word_enable;
+  logic [BLOCKS-1:0] block_word_enable;
+  logic [BLOCKS-1:0] coef_word_clk;
+  logic [BLOCKS-1:0] block_word_clk;
 
   assign coef_clock_enable = ~ahb_hresetn | (write_pending & (write_word[WORD_BITS-1:6] == PAGE_COEF));
   assign block_clock_enable = ~ahb_hresetn | block_write;
@@ -290,27 +295,41 @@ module register_file #(
   );
 
   // Write the coefficients
-  always_ff @(posedge coef_clk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      cfg_coef <= '0;
-    end else begin
-      for (int n = 0; n < BLOCKS; n++) begin
-        if (write_pending & (write_word == {PAGE_COEF, 6'(n)})) begin
-          cfg_coef[n] <= ahb_hwdata;
-        end
+  for (genvar n = 0; n < BLOCKS; n++) begin : g_coef_word
+    assign coef_word_enable[n] = ~ahb_hresetn | (write_pending & (write_word == {PAGE_COEF, 6'(n)}));
+
+    mnav_clock_gate u_gate (
+      .clk         (coef_clk),
+      .enable      (coef_word_enable[n]),
+      .test_enable (scan_en),
+      .gclk        (coef_word_clk[n])
+    );
+
+    always_ff @(posedge coef_word_clk[n] or negedge ahb_hresetn) begin
+      if (!ahb_hresetn) begin
+        cfg_coef[n] <= '0;
+      end else begin
+        cfg_coef[n] <= ahb_hwdata;
       end
     end
   end
 
   // Store the posted block results
-  always_ff @(posedge block_clk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      block <= '0;
-    end else begin
-      for (int n = 0; n < BLOCKS; n++) begin
-        if (block_write & (block_index == 6'(n))) begin
-          block[n] <= {block_w, block_tau};
-        end
+  for (genvar n = 0; n < BLOCKS; n++) begin : g_block_word
+    assign block_word_enable[n] = ~ahb_hresetn | (block_write & (block_index == 6'(n)));
+
+    mnav_clock_gate u_gate (
+      .clk         (block_clk),
+      .enable      (block_word_enable[n]),
+      .test_enable (scan_en),
+      .gclk        (block_word_clk[n])
+    );
+
+    always_ff @(posedge block_word_clk[n] or negedge ahb_hresetn) begin
+      if (!ahb_hresetn) begin
+        block[n] <= '0;
+      end else begin
+        block[n] <= {block_w, block_tau};
       end
     end
   end
