@@ -16,6 +16,7 @@
     "rtl/phase_cordic.sv",
     "rtl/coherence_weight.sv",
     "rtl/motion_fit.sv",
+    "rtl/coefficient_table.sv",
     "rtl/result_stream.sv",
     "rtl/fabric_bridge.sv",
     "rtl/register_file.sv",

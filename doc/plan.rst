@@ -60,9 +60,12 @@ Units
    * - ``result_stream``
      - clk
      - Registered AXI4-Stream master for the packet
+   * - ``coefficient_table``
+     - hclk
+     - The 48 coefficient words, the fit's word select and the bus read word
    * - ``register_file``
      - hclk
-     - AHB-Lite slave, configuration, coefficients, results, interrupt
+     - AHB-Lite slave, configuration, block results, interrupt
    * - ``fabric_bridge``
      - both
      - ENABLE and CORE_ACTIVE synchronizers, the two result handshakes
@@ -198,9 +201,10 @@ registers. The clock tree step places every such gate beside its clock pin
 and keeps it there, because the tree builder would otherwise move each gate
 to its registers and stretch the trunk across the core.
 
-The register file's two tables, the coefficients and the block results (48
-words each, 3,072 flip-flops), are gated in two levels. Each table has a gate
-at the ``hclk`` pin that opens for a write to the table, and behind it each
+The two tables, the coefficients in ``coefficient_table`` and the block
+results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
+two levels. Each table has a gate at the ``hclk`` pin that opens for a write
+to the table, and behind it each
 word has a gate of its own that opens only for a write to that word, so the
 words load without a hold multiplexer. Every table and word gate also opens
 in reset. The clock tree step moves only the gates clocked straight from a
@@ -330,9 +334,14 @@ the strip is about 108 um wide.
      - 38%
 
 No region is planned above 65% local density in the narrow revision. The
-placed design measures 527,000 um2 of cells, of which the register file takes
-about 170,000, so the register file and the compute units together overfill
-the east region, and the budget above is not yet met (``runs/``). Channel
+placed design measures 527,000 um2 of cells, of which the register file took
+about 170,000 at the freeze, so the register file and the compute units
+together overfill the east region, and the budget above is not yet met
+(``runs/``). The coefficient table, about half of the register file, is now
+a unit of its own, so that it can be placed beside the motion fit that reads
+it. Only the fit's word and index, the write data with its strobe and word
+address, and one read word run between the table and the rest. No placement
+region holds it yet. Channel
 mouths get soft blockages and the macros halos, set from the congestion map of
 the trial placement.
 
@@ -366,8 +375,8 @@ cells add an estimated 10 to 20 mA at full load.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``bd014db``, the last change to ``rtl/``, and with
-it the outline of both revisions. The outline follows from the cell area
+The RTL was frozen at commit ``bd014db``, and with it the outline of both
+revisions. The outline follows from the cell area
 measured on the routed trial layout of run r19, because no layout of the
 frozen outline itself routes.
 
@@ -419,7 +428,15 @@ from synthesis, whose area includes the nine SRAMs (2,560,846 um2).
      - 40,053
      - 2,963,116
      - 402,270
+   * - Coefficient table as a unit of its own
+     - 40,009
+     - 2,962,431
+     - 401,585
 
 The two-level gating removes the hold multiplexers of the block-result words,
 which synthesis had kept (1,536 flip-flops), while the coefficient words had
-already been given inferred gates behind their table gate.
+already been given inferred gates behind their table gate. Moving the
+coefficient table out replaces the register file's 48 coefficient read
+selects with one, and the table picks the read word by the word address that
+the register file holds through the data phase. At synthesis, before any
+wire, the worst ``ahb_hrdata`` path keeps 3.77 ns of slack (3.97 ns before).

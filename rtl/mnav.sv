@@ -90,6 +90,9 @@ module mnav #(
   logic [31:0]         cfg_floor;
   logic [5:0]          coef_index;
   logic [31:0]         coef_word;
+  logic                coef_write;
+  logic [5:0]          coef_address;
+  logic [31:0]         coef_read_word;
 
   assign abort = !enable_core;
 
@@ -475,6 +478,19 @@ module mnav #(
     .pkt_post_errors   (pkt_post_errors)
   );
 
+  // Coefficient table
+  coefficient_table u_coefficient_table (
+    .hclk        (hclk),
+    .ahb_hresetn (ahb_hresetn),
+    .scan_en     (scan_en),
+    .write       (coef_write),
+    .address     (coef_address),
+    .write_data  (ahb_hwdata),
+    .read_word   (coef_read_word),
+    .coef_index  (coef_index),
+    .coef_word   (coef_word)
+  );
+
   // Result stream
   result_stream u_result_stream (
     .clk            (clk),
@@ -530,35 +546,36 @@ module mnav #(
   register_file #(
     .LAG_LANES (LAG_LANES)
   ) u_register_file (
-    .hclk          (hclk),
-    .ahb_hresetn   (ahb_hresetn),
-    .scan_en       (scan_en),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .irq           (irq),
-    .ctrl_enable   (ctrl_enable),
-    .cfg_carrier   (cfg_carrier),
-    .cfg_scale     (cfg_scale),
-    .cfg_floor     (cfg_floor),
-    .coef_index    (coef_index),
-    .coef_word     (coef_word),
-    .core_active   (core_active),
-    .core_in_reset (core_in_reset),
-    .block_write   (block_write),
-    .block_index   (block_index),
-    .block_tau     (block_tau),
-    .block_w       (block_w),
-    .packet_write  (packet_write),
-    .packet_words  (packet_words),
-    .packet_errors (packet_errors)
+    .hclk           (hclk),
+    .ahb_hresetn    (ahb_hresetn),
+    .scan_en        (scan_en),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .irq            (irq),
+    .ctrl_enable    (ctrl_enable),
+    .cfg_carrier    (cfg_carrier),
+    .cfg_scale      (cfg_scale),
+    .cfg_floor      (cfg_floor),
+    .coef_write     (coef_write),
+    .coef_address   (coef_address),
+    .coef_read_word (coef_read_word),
+    .core_active    (core_active),
+    .core_in_reset  (core_in_reset),
+    .block_write    (block_write),
+    .block_index    (block_index),
+    .block_tau      (block_tau),
+    .block_w        (block_w),
+    .packet_write   (packet_write),
+    .packet_words   (packet_words),
+    .packet_errors  (packet_errors)
   );
 
 endmodule

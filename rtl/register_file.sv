@@ -23,8 +23,9 @@ module register_file #(
   output logic [15:0]       cfg_carrier,
   output logic [15:0]       cfg_scale,
   output logic [31:0]       cfg_floor,
-  input  logic [5:0]        coef_index,
-  output logic [31:0]       coef_word,
+  output logic              coef_write,
+  output logic [5:0]        coef_address,
+  input  logic [31:0]       coef_read_word,
 
   input  logic              core_active,
   input  logic              core_in_reset,
@@ -36,9 +37,6 @@ module register_file #(
   input  logic [3:0][31:0]  packet_words,
   input  logic [2:0]        packet_errors
 );
-
-  // Coefficient table
-  logic [47:0][31:0] cfg_coef;
 
   localparam int BLOCKS = 48;
   localparam int WORD_BITS = 10;
@@ -91,7 +89,7 @@ module register_file #(
   logic                 floor_select;
   logic [3:0]           last_select;
   logic                 errors_select;
-  logic [BLOCKS-1:0]    coef_select;
+  logic                 coef_select;
   logic [BLOCKS-1:0]    block_select;
 
   // Read data
@@ -185,7 +183,7 @@ module register_file #(
       floor_select <= 1'b0;
       last_select <= '0;
       errors_select <= 1'b0;
-      coef_select <= '0;
+      coef_select <= 1'b0;
       block_select <= '0;
     end else begin
       read_pending <= read_next;
@@ -201,8 +199,8 @@ module register_file #(
       last_select[2] <= read_next & (word == WORD_LAST_YAW);
       last_select[3] <= read_next & (word == WORD_LAST_WEIGHT);
       errors_select <= read_next & (word == WORD_ERRORS);
+      coef_select <= read_next & coef_target;
       for (int n = 0; n < BLOCKS; n++) begin
-        coef_select[n] <= read_next & (word == {PAGE_COEF, 6'(n)});
         block_select[n] <= read_next & (word == {PAGE_BLOCK, 6'(n)});
       end
     end
@@ -229,9 +227,9 @@ module register_file #(
   end
 
   always_comb begin
-    table_data = '0;
+    table_data = {32{coef_select}} & coef_read_word;
     for (int n = 0; n < BLOCKS; n++) begin
-      table_data |= ({32{coef_select[n]}} & cfg_coef[n]) | ({32{block_select[n]}} & block[n]);
+      table_data |= {32{block_select[n]}} & block[n];
     end
   end
 
@@ -262,30 +260,25 @@ module register_file #(
     end
   end
 
-  // Gate the table clocks
-  // Each table has a gate at the clock root and each word a second gate
+  // Write the coefficient table
+  // The word register holds the address of every transfer through its data
+  // phase, so it also picks the table's read word. A read right after a
+  // write to the same word therefore sees the new value.
+  assign coef_write = write_pending & (write_word[WORD_BITS-1:6] == PAGE_COEF);
+  assign coef_address = write_word[5:0];
+
+  // Gate the result table clock
+  // The table gate sits at the clock root and each word has a second gate
   // behind it, opened only for a write to that word, so the words load
-  // without a hold multiplexer and in idle only the two table gates see a
-  // running clock. Every gate also opens in reset, so that every word sees
-  // its reset in a two-state start.
-  logic              coef_clock_enable;
+  // without a hold multiplexer and in idle only the table gate sees a running
+  // clock. Every gate also opens in reset, so that every word sees its reset
+  // in a two-state start.
   logic              block_clock_enable;
-  logic              coef_clk;
   logic              block_clk;
-  logic [BLOCKS-1:0] coef_word_enable;
   logic [BLOCKS-1:0] block_word_enable;
-  logic [BLOCKS-1:0] coef_word_clk;
   logic [BLOCKS-1:0] block_word_clk;
 
-  assign coef_clock_enable = ~ahb_hresetn | (write_pending & (write_word[WORD_BITS-1:6] == PAGE_COEF));
   assign block_clock_enable = ~ahb_hresetn | block_write;
-
-  mnav_clock_gate u_coef_gate (
-    .clk         (hclk),
-    .enable      (coef_clock_enable),
-    .test_enable (scan_en),
-    .gclk        (coef_clk)
-  );
 
   mnav_clock_gate u_block_gate (
     .clk         (hclk),
@@ -293,26 +286,6 @@ module register_file #(
     .test_enable (scan_en),
     .gclk        (block_clk)
   );
-
-  // Write the coefficients
-  for (genvar n = 0; n < BLOCKS; n++) begin : g_coef_word
-    assign coef_word_enable[n] = ~ahb_hresetn | (write_pending & (write_word == {PAGE_COEF, 6'(n)}));
-
-    mnav_clock_gate u_gate (
-      .clk         (coef_clk),
-      .enable      (coef_word_enable[n]),
-      .test_enable (scan_en),
-      .gclk        (coef_word_clk[n])
-    );
-
-    always_ff @(posedge coef_word_clk[n] or negedge ahb_hresetn) begin
-      if (!ahb_hresetn) begin
-        cfg_coef[n] <= '0;
-      end else begin
-        cfg_coef[n] <= ahb_hwdata;
-      end
-    end
-  end
 
   // Store the posted block results
   for (genvar n = 0; n < BLOCKS; n++) begin : g_block_word
@@ -369,12 +342,6 @@ module register_file #(
   end
 
   assign irq = irq_enable & |irq_status;
-
-  // Select the coefficients of the fit's block
-  // The word is picked here, beside the table, so that only one word and its
-  // index run to the compute region. The core's index selects static
-  // registers, so the path stays a static crossing.
-  assign coef_word = (coef_index < 6'(BLOCKS)) ? cfg_coef[coef_index] : '0;
 
   // Bus checks
   error_second_follows_first: assert property (

@@ -57,7 +57,7 @@ reason = "the held result words load only while their handshake is idle and are 
 # Configuration
 [[crossing]]
 scheme = "static"
-from = ["u_register_file.cfg_floor", "u_register_file.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
+from = ["u_register_file.cfg_floor", "u_coefficient_table.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
 reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE is set ends with an ERROR response and changes nothing"
 
 # AHB-Lite transfer type
