@@ -178,7 +178,9 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Flop that drives a pin, through buffers
+# Flop that drives a pin, through buffers and inverters
+# Repair builds some fanout trees from inverter pairs, so a crossing can sit
+# behind inverters at one stage and behind buffers at the next.
 proc driving_flop {iterm} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set net [$iterm getNet]
@@ -187,7 +189,8 @@ proc driving_flop {iterm} {
         if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return "" }
         set inst [$driver getInst]
         if {[$inst findITerm SCD] ne "NULL"} { return $inst }
-        if {![regexp $::buffer_pattern [[$inst getMaster] getName]]} { return "" }
+        set master [[$inst getMaster] getName]
+        if {![regexp $::buffer_pattern $master] && ![regexp $::inverter_pattern $master]} { return "" }
         set iterm [$inst findITerm A]
     }
     return ""
