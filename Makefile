@@ -63,7 +63,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # Layout stages, each from the checkpoint before it
 STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place 8_place_repair \
     9_cts 10_global_route 11_detail_route 12_final 13_eco 14_finish
-2_floorplan_script := flow/floorplan.tcl
+2_floorplan_script := $(if $(filter narrow,$(REVISION)),eco/narrow_floorplan.tcl,flow/floorplan.tcl)
 2_floorplan_input := $(SYNTH_DIR)/$(DESIGN).v $(SRAM_VIEWS)
 3_pdn_script := flow/pdn.tcl
 3_pdn_input := $(BUILD)/2_floorplan.odb
@@ -89,6 +89,7 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 13_eco_input := $(BUILD)/12_final.odb $(SDC) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 14_finish_script := flow/finish.tcl
 14_finish_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt
+include eco/eco.mk
 
 # The route mode is an input of global routing, so that a congested route
 # (ROUTE_CONGESTED=1, see the flow settings) is never taken for a clean one.

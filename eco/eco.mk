@@ -1,0 +1,15 @@
+# Narrow revision ECO
+
+# The root Makefile includes this file after its stage lists and before the
+# stage rules, so that the narrow floorplan's stamp takes the base database.
+ECO_BASE_STAGE ?= 14_finish
+ECO_BASE_DB := $(BUILD_ROOT)/$(ECO_BASE_STAGE).odb
+export ECO_BASE_DB
+
+ifeq ($(REVISION),narrow)
+2_floorplan_input += $(ECO_BASE_DB)
+
+# Lay out the base first where its database is missing
+$(ECO_BASE_DB):
+	$(MAKE) REVISION=base layout
+endif
