@@ -20,6 +20,9 @@ simulate_threads = $(call simulate,$(1),$(2),$(3)) --threads $(4) --build-thread
 # Equivalence of a netlist to the RTL: $(call prove,NETLIST,WORK_DIR,RTL_FILES)
 prove = tclsh tools/equiv.tcl $(1) $(2) $(3)
 
+# Equivalence of a netlist to a golden netlist: $(call prove_netlist,NETLIST,WORK_DIR,GOLDEN)
+prove_netlist = tclsh tools/equiv.tcl $(1) $(2) -golden $(3)
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
 # Gate-level run for power, two-state from a seeded random start. The power
