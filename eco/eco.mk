@@ -7,7 +7,7 @@ ECO_BASE_DB := $(BUILD_ROOT)/$(ECO_BASE_STAGE).odb
 NARROW_BUILD := $(BUILD_ROOT)/narrow
 export ECO_BASE_DB
 
-.PHONY: equiv-narrow
+.PHONY: equiv-narrow check-narrow check-narrow-bad
 
 ifeq ($(REVISION),narrow)
 2_floorplan_input += $(ECO_BASE_DB)
@@ -20,3 +20,24 @@ endif
 # Equivalence of the narrow revision's final netlist to the frozen netlist
 equiv-narrow:
 	$(call prove_netlist,$(NARROW_BUILD)/$(FINAL_STAGE).v,build/checks/equiv_narrow,$(SYNTH_DIR)/$(DESIGN).v)
+
+# Outline and pins of the narrow layout against the base
+narrow_check = CHECK_DB=$(NARROW_BUILD)/$(1).odb CHECK_EDIT=$(2) $(call route,eco/narrow_check.tcl,$(3))
+
+check-narrow:
+	@mkdir -p $(NARROW_BUILD)/logs
+	@$(call narrow_check,$(FINAL_STAGE),,$(NARROW_BUILD)/logs/check_narrow.log) \
+	    || { grep "^check" $(NARROW_BUILD)/logs/check_narrow.log; exit 1; }
+	@grep "^check" $(NARROW_BUILD)/logs/check_narrow.log
+
+# The check must fail on a doctored copy of the narrow layout
+check-narrow-bad:
+	@mkdir -p $(NARROW_BUILD)/logs
+	@if $(call narrow_check,$(FINAL_STAGE),tests/cases/narrow_bad_eco.tcl,$(NARROW_BUILD)/logs/check_narrow_bad.log); then \
+	    echo "$@: the check passed a bad layout"; exit 1; fi
+	@grep "^check" $(NARROW_BUILD)/logs/check_narrow_bad.log
+	@for name in outline free_area utilization pins_kept east_pins; do \
+	    grep -q "^check $$name .*FAIL" $(NARROW_BUILD)/logs/check_narrow_bad.log \
+	        || { echo "$@: $$name did not fail"; exit 1; }; \
+	done
+	@echo "$@: failed as expected"
