@@ -7,7 +7,7 @@ ECO_BASE_DB := $(BUILD_ROOT)/$(ECO_BASE_STAGE).odb
 NARROW_BUILD := $(BUILD_ROOT)/narrow
 export ECO_BASE_DB
 
-.PHONY: equiv-narrow check-narrow check-narrow-bad
+.PHONY: equiv-narrow check-narrow check-narrow-bad base-checksums check-base-rebuild check-base-rebuild-bad
 
 ifeq ($(REVISION),narrow)
 2_floorplan_input += $(ECO_BASE_DB)
@@ -41,3 +41,22 @@ check-narrow-bad:
 	        || { echo "$@: $$name did not fail"; exit 1; }; \
 	done
 	@echo "$@: failed as expected"
+
+# Checksums of the signed-off base, and a rebuilt base against them
+BASE_CHECKSUMS := eco/base_checksums.txt
+
+base-checksums:
+	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --write $(BASE_CHECKSUMS)
+
+check-base-rebuild:
+	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --check $(BASE_CHECKSUMS)
+
+# One placed component is moved in a copy of the DEF
+BASE_BAD := build/checks/base_rebuild_bad
+
+check-base-rebuild-bad:
+	@mkdir -p $(BASE_BAD)
+	@sed '0,/ PLACED ( \([0-9]\)/s// PLACED ( 1\1/' $(BUILD_ROOT)/final.def > $(BASE_BAD)/final.def
+	@cmp -s $(BASE_BAD)/final.def $(BUILD_ROOT)/final.def && { echo "$@: the copy was not changed"; exit 1; } || true
+	@$(call expect_failure,eco/base_checksums.py --def $(BASE_BAD)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds \
+	    --check $(BASE_CHECKSUMS),$(BASE_BAD)/check.log,check final.def  FAIL)
