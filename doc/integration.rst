@@ -87,5 +87,56 @@ Narrow revision
 
 The narrow revision moves the east edge in so that utilization rises from 40%
 to 46%. North, south and west pins stay exactly where they are. The east pins
-(``result_*``) move in with the edge and keep their order, which the floorplan
-script sets and the floorplan check holds at both widths.
+(``result_*``) move in with the edge and keep their order and their y
+positions.
+
+It is built as an ECO of the base revision. ``make layout REVISION=narrow``
+floorplans the frozen netlist with ``eco/narrow_floorplan.tcl`` in place of the
+flow's floorplan. The script reads the base's routed database and takes from
+it the die, the core, the SRAM places, the blockages and every pin shape. The
+strip taken off the east edge shrinks the free area (core less macros) by
+40/46 at the base's height, rounded to whole sites. The later stages are the
+flow's own, from the power grid to the finishing stage, in
+``build/mnav/narrow/``. The base's database is an input of the narrow
+floorplan, so a new base layout lays the narrow revision out again.
+
+The east pins lie on met3, 5.44 um apart, in this order from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+   * - 1 to 3
+     - ``result_tready``, ``result_tvalid``, ``result_tlast``
+   * - 4 to 35
+     - ``result_tdata[0]`` to ``result_tdata[31]``
+
+You can check a narrow layout and the base with these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make equiv-narrow``
+     - The narrow revision's final netlist is equal to the frozen netlist,
+       register by register, with ``scan_en`` held low
+   * - ``make check-narrow``
+     - The outline at the base's height, the free area at 40/46 of the
+       base's, the utilization at the base's scaled by that ratio (within 3
+       points), the north, south and west pin shapes as in the base, and the
+       east pins moved in by the strip in the base's order
+   * - ``make check-narrow-bad``
+     - The same checks fail on a doctored copy of the narrow layout
+       (``tests/cases/narrow_bad_eco.tcl``)
+   * - ``make check-base-rebuild``
+     - The base's ``final.def`` and ``mnav.gds`` match
+       ``eco/base_checksums.txt`` (GDS dates are left out of the sum)
+   * - ``make check-base-rebuild-bad``
+     - The comparison fails on a copy of the DEF with one cell moved
+
+``make base-checksums`` writes the table again from the base in the build
+tree, and is run once the base is signed off. The narrow checks read the
+final stage of the narrow build, so give them the same ``ROUTE_CONGESTED``
+as the layout.

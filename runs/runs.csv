@@ -26,3 +26,5 @@ r24,trial,bd014db,14_finish (2584.28 x 1721.76 um core),0.000,0.000,0.142,17075,
 r25,trial,bd014db,sign-off (SIGNOFF PASS),0.754,0.000,0.126,17075,0,41706,30.9,011-frozen-outline.rst
 r26,narrow,bd014db,sign-off (SIGNOFF FAIL; congested route of the frozen narrow outline),-0.100,-0.323,-0.012,75356,7227,41706,47.1,011-frozen-outline.rst
 r27,all,bd014db,make signoff from a clean clone at bd73b09 (trial PASS; base and narrow OPEN),0.754,0.000,0.126,,0,41706,30.9,011-frozen-outline.rst
+r28,narrow,bd014db,10_global_route (ECO from the routed trial as the base; fails with 28303 tracks over),,,,28303,,41706,,012-narrow-eco.rst
+r29,narrow,bd014db,12_final (ECO route kept on request; 862 router violations; 13_eco stops on shorts),0.000,0.000,0.102,31922,,41706,34.9,012-narrow-eco.rst

@@ -1,0 +1,95 @@
+Narrow revision as an ECO of the base
+=====================================
+
+The narrow revision is now laid out from the base revision's routed database
+(``eco/narrow_floorplan.tcl``) and the frozen netlist, with the flow's own
+stages after the floorplan. Until the base routes, the routed trial layout of
+r25 (die 2,604.52 x 1,743.52 um) stood in as the base in the build tree, so
+every figure below is of that stand-in and not of the frozen outline. Both
+runs were on 4 threads from the RTL at ``bd014db``.
+
+Floorplan
+---------
+
+The script read 9 macros, 12 blockages and 183 signal pins from the base and
+took a strip of 143.06 um off the east edge:
+
+.. code-block:: text
+
+   eco: strip 143.06 um off the east edge, 1.889 mm2 free in the base
+   floorplan: narrow core 2441.22 x 1721.76 um, die 2461.46 x 1743.52 um
+   floorplan: pins copied from the base, west 41 east 35 north 89 south 18
+
+Route
+-----
+
+The clean route (r28) stopped at global routing on one cut in the
+north-east, above the east column's top macro, where the register file and
+the AHB pins sit:
+
+.. code-block:: text
+
+   GRT-1285: 953 nets must cross the edge of the area from (1690.5, 1173.0)
+     to (2042.4, 1743.5) um, but ... the router counts 663 tracks across it
+   Total   1120833   652988   58.26%   20 / 10 / 28303
+   GRT-0116: Global routing finished with congestion.
+
+The base's east region was 384 um wide and the narrow one is 241 um, so the
+compute units and the register file crowd that corner. The route was then
+finished on request (r29, ``ROUTE_CONGESTED=1``) for the checks:
+
+.. code-block:: text
+
+   timing: 10_global_route setup WNS 0.000 ns, TNS 0.000 ns at ss_100C_1v60,
+     worst hold slack 0.102 ns, hold TNS 0.000 ns at ff_n40C_1v95
+   DRT-9910: 862 violations are left after 4 rounds
+     (626 shorts, 220 metal spacing, 8 min hole, 5 dead end, 3 cut)
+   RCX-0577: 711 faults of the layout; no parasitics are kept.   (13_eco)
+
+The ECO stage extracts the layout and stops on the shorts, so this run ends
+at ``12_final`` and has no extracted timing. A second build of the narrow
+revision from an empty folder gave a ``final.def`` identical byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (trial r25)
+     - Narrow (r29)
+   * - Core (um)
+     - 2,584.28 x 1,721.76
+     - 2,441.22 x 1,721.76
+   * - Free area (mm2)
+     - 1.889
+     - 1.642 (40/46 of the base's)
+   * - Utilization (own check)
+     - 30.9%
+     - 34.9% (35.6% expected from the base)
+   * - Global route overflow (tracks)
+     - 0
+     - 28,303 (31,922 kept on request)
+   * - Router violations
+     - 0
+     - 862
+   * - Setup WNS at global routing
+     - 0.000 ns
+     - 0.000 ns
+
+Checks
+------
+
+``make equiv-narrow`` proved the ``12_final`` netlist equal to the frozen
+netlist, register by register, with ``scan_en`` held low. A copy with one
+nand2 turned into an and2 was found not equivalent. ``make check-narrow``
+passed all five checks (outline, free area, utilization, kept pins and east
+pins), and ``make check-narrow-bad`` saw each of them fail on the doctored
+copy. ``signoff run --only frozen`` passed pins and pin order, with the 35
+east pins let off, and failed logic with 7,918 changes: each layout's timing
+repair rebuilds cones of logic in its own way, so the narrow netlist differs
+in structure from the base's while it is equal in function. That miss stands
+in ``signoff/pending``.
+
+The whole sign-off was not run on the narrow layout, and its goals (die area
+and height) were not measured. The frozen outline's base was not laid out
+here, so the narrow revision of the frozen outline and the base rebuild
+check against a signed-off base are still to be run.
