@@ -98,7 +98,12 @@ strip taken off the east edge shrinks the free area (core less macros) by
 40/46 at the base's height, rounded to whole sites. The later stages are the
 flow's own, from the power grid to the finishing stage, in
 ``build/mnav/narrow/``. The base's database is an input of the narrow
-floorplan, so a new base layout lays the narrow revision out again.
+floorplan, so a new base layout lays the narrow revision out again. The
+start is the base's ``14_finish`` database, or its ``12_final`` under
+``ROUTE_CONGESTED=1``, since a congested route ends there. To start from
+another stage, give ``ECO_BASE_STAGE`` (for example
+``make layout REVISION=narrow ROUTE_CONGESTED=1 ECO_BASE_STAGE=14_finish``
+for a clean base and a congested narrow route).
 
 The east pins lie on met3, 5.44 um apart, in this order from south to north:
 

@@ -2,7 +2,8 @@
 
 # The root Makefile includes this file after its stage lists and before the
 # stage rules, so that the narrow floorplan's stamp takes the base database.
-ECO_BASE_STAGE ?= 14_finish
+# A congested base ends at its final stage, which is then the start.
+ECO_BASE_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_finish)
 ECO_BASE_DB := $(BUILD_ROOT)/$(ECO_BASE_STAGE).odb
 NARROW_BUILD := $(BUILD_ROOT)/narrow
 export ECO_BASE_DB
