@@ -75,21 +75,75 @@ revision from an empty folder gave a ``final.def`` identical byte for byte.
      - 0.000 ns
      - 0.000 ns
 
+Frozen outline
+--------------
+
+The base was then laid out at the frozen outline with ``make REVISION=base
+ROUTE_CONGESTED=1 layout`` (r30). It ended as r23 did: 57,644 tracks over at
+global routing and 17,421 router violations. The narrow revision was built
+from its ``12_final`` database (r31):
+
+.. code-block:: text
+
+   eco: strip 110.40 um off the east edge, 1.368 mm2 free in the base
+   floorplan: narrow core 2317.48 x 1618.40 um, die 2337.72 x 1640.16 um
+   Total   819028   628162   76.70%   24 / 9 / 80937
+   timing: 10_global_route setup WNS -0.290 ns, TNS -0.354 ns at ss_100C_1v60,
+     worst hold slack 0.112 ns, hold TNS 0.000 ns at ff_n40C_1v95
+   DRT-9910: 32748 violations are left after 8 rounds; this layout does not close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (r30)
+     - Narrow, flow floorplan (r26)
+     - Narrow, ECO (r31)
+   * - Die (um)
+     - 2,448.12 x 1,640.16
+     - 2,338.18 x 1,640.16
+     - 2,337.72 x 1,640.16
+   * - Utilization (own check)
+     - 41.3%
+     - 47.1%
+     - 47.3% (47.5% expected from the base)
+   * - Global route overflow (tracks)
+     - 57,644
+     - 75,356
+     - 80,937
+   * - Router violations
+     - 17,421
+     - 25,190
+     - 32,748
+
+The ECO's die is 0.46 um narrower than the flow's narrow outline, because
+its strip is sized from the base's snapped core rather than from the
+settings. Its die area of 3,834,235 um2 meets the narrow goal of 3,835,000
+um2 (``signoff run --only frozen,placement,goals``, which also read the die
+height of 1,640.16 um). The route is congested for the same reason as the
+base's, so it waits on the base's fix.
+
+A second base build from an empty tree (r32) gave the same ``final.def`` byte
+for byte and the same GDS but for the dates that the merge writes, so
+``eco/base_checksums.txt`` holds the sums of r30 and ``make
+check-base-rebuild`` passed on r32.
+
 Checks
 ------
 
-``make equiv-narrow`` proved the ``12_final`` netlist equal to the frozen
-netlist, register by register, with ``scan_en`` held low. A copy with one
+On both narrow routes, ``make equiv-narrow`` proved the ``12_final`` netlist
+equal to the frozen netlist, register by register, with ``scan_en`` held low. A copy with one
 nand2 turned into an and2 was found not equivalent. ``make check-narrow``
 passed all five checks (outline, free area, utilization, kept pins and east
 pins), and ``make check-narrow-bad`` saw each of them fail on the doctored
 copy. ``signoff run --only frozen`` passed pins and pin order, with the 35
-east pins let off, and failed logic with 7,918 changes: each layout's timing
+east pins let off, and failed logic with 7,918 changes (7,882 on r31): each
+layout's timing
 repair rebuilds cones of logic in its own way, so the narrow netlist differs
 in structure from the base's while it is equal in function. That miss stands
 in ``signoff/pending``.
 
-The whole sign-off was not run on the narrow layout, and its goals (die area
-and height) were not measured. The frozen outline's base was not laid out
-here, so the narrow revision of the frozen outline and the base rebuild
-check against a signed-off base are still to be run.
+The whole sign-off was not run on either narrow layout, and no layout here
+reached the ECO and finishing stages, since every narrow route so far is
+congested. The base checksums are of a congested base, and are taken again
+once the base is signed off.

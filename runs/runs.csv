@@ -28,3 +28,6 @@ r26,narrow,bd014db,sign-off (SIGNOFF FAIL; congested route of the frozen narrow 
 r27,all,bd014db,make signoff from a clean clone at bd73b09 (trial PASS; base and narrow OPEN),0.754,0.000,0.126,,0,41706,30.9,011-frozen-outline.rst
 r28,narrow,bd014db,10_global_route (ECO from the routed trial as the base; fails with 28303 tracks over),,,,28303,,41706,,012-narrow-eco.rst
 r29,narrow,bd014db,12_final (ECO route kept on request; 862 router violations; 13_eco stops on shorts),0.000,0.000,0.102,31922,,41706,34.9,012-narrow-eco.rst
+r30,base,bd014db,12_final (congested route of the frozen outline; 17421 router violations),-0.430,-1.753,0.118,57644,,41706,41.3,012-narrow-eco.rst
+r31,narrow,bd014db,12_final (ECO of r30; congested route; 32748 router violations),-0.290,-0.354,0.112,80937,,41706,47.3,012-narrow-eco.rst
+r32,base,bd014db,12_final (r30 built again from an empty tree; same final.def),-0.430,-1.753,0.118,57644,,41706,41.3,012-narrow-eco.rst
