@@ -71,7 +71,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 set narrow [block_facts]
 set units [dict get $base units]
 
-# Outline: the base's height, the east edge moved in
+# Outline at the base's height
 lassign [dict get $base die] base_die_lx base_die_ly base_die_ux base_die_uy
 lassign [dict get $base core] base_core_lx base_core_ly base_core_ux base_core_uy
 lassign [dict get $narrow die] die_lx die_ly die_ux die_uy
@@ -86,7 +86,7 @@ verdict outline [expr {$same_height && $same_west && $same_strip}] \
         [expr {double($core_ux - $core_lx) / $units}] [expr {double($core_uy - $core_ly) / $units}] \
         [expr {double($strip) / $units}] [expr {double($base_die_uy - $base_die_ly) / $units}]]
 
-# Free area: shrunk by the ratio of the utilizations
+# Free area at the ratio of the utilizations
 # The strip is whole sites, so the ratio may be off by one site column.
 set ratio [expr {[dict get $narrow free] / [dict get $base free]}]
 set wanted [expr {$utilization_base / $utilization_narrow}]
@@ -97,15 +97,16 @@ verdict free_area [expr {abs($ratio - $wanted) <= $tolerance}] \
         [expr {[dict get $narrow free] / $units / $units / 1e6}] [expr {[dict get $base free] / $units / $units / 1e6}] \
         $ratio $wanted $utilization_base $utilization_narrow]
 
-# Utilization: the base's own, scaled by the free area ratio, within the
-# three points that the floorplan check allows
+# Utilization against the base's
+# The base's measured utilization is scaled by the free area ratio, and the
+# floorplan check's tolerance of three points applies.
 set base_utilization [expr {100.0 * [dict get $base cells] / [dict get $base free]}]
 set utilization [expr {100.0 * [dict get $narrow cells] / [dict get $narrow free]}]
 set expected [expr {$base_utilization / $wanted}]
 verdict utilization [expr {abs($utilization - $expected) <= 3.0}] \
     [format "%.1f%%, base %.1f%% scaled to %.1f%%, target %.0f%%" $utilization $base_utilization $expected $utilization_narrow]
 
-# North, south and west pins: the base's shapes exactly
+# North, south and west pins as in the base
 set base_pins [dict get $base pins]
 set narrow_pins [dict get $narrow pins]
 set moved {}
@@ -131,8 +132,9 @@ foreach name [dict keys $narrow_pins] {
 foreach line [lrange $moved 0 9] { puts "check: $line" }
 verdict pins_kept [expr {![llength $moved]}] "$kept north, south and west pins as in the base, [llength $moved] differ"
 
-# East pins: the base's shapes moved in by the strip, on the new edge, in
-# the base's order
+# East pins moved in with the edge
+# Each keeps the base's shape and y position, and the order follows from
+# the y positions.
 set wrong {}
 set base_order {}
 set narrow_order {}

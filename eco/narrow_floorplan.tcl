@@ -27,7 +27,7 @@ foreach inst [$base getInsts] {
     set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
 }
 
-# Soft blockages at the mouths of the column gaps
+# Blockages of the base
 set blockages {}
 foreach blockage [$base getBlockages] {
     set box [$blockage getBBox]
@@ -77,6 +77,8 @@ puts [format "eco: strip %.2f um off the east edge, %.3f mm2 free in the base" \
     [expr {double($strip) / $units}] [expr {$free_area / $units / $units / 1e6}]]
 
 # Start again from the frozen netlist
+# The router holds one design at a time, so the base is cleared once every
+# figure of it is read.
 ord::clear
 read_views
 read_verilog $synth_netlist
