@@ -440,3 +440,5 @@ coefficient table out replaces the register file's 48 coefficient read
 selects with one, and the table picks the read word by the word address that
 the register file holds through the data phase. At synthesis, before any
 wire, the worst ``ahb_hrdata`` path keeps 3.77 ns of slack (3.97 ns before).
+The run record "Register file tables: word gates and the coefficient unit"
+gives the layout figures of both changes.

@@ -26,3 +26,6 @@ r24,trial,bd014db,14_finish (2584.28 x 1721.76 um core),0.000,0.000,0.142,17075,
 r25,trial,bd014db,sign-off (SIGNOFF PASS),0.754,0.000,0.126,17075,0,41706,30.9,011-frozen-outline.rst
 r26,narrow,bd014db,sign-off (SIGNOFF FAIL; congested route of the frozen narrow outline),-0.100,-0.323,-0.012,75356,7227,41706,47.1,011-frozen-outline.rst
 r27,all,bd014db,make signoff from a clean clone at bd73b09 (trial PASS; base and narrow OPEN),0.754,0.000,0.126,,0,41706,30.9,011-frozen-outline.rst
+r28,base,bd014db,10_global_route (congested route on request; flow at 0ac4757),-0.430,-1.753,0.118,57644,,41706,41.3,012-register-file-tables.rst
+r29,base,dc2fa84,10_global_route (congested route on request; flow at 0ac4757),-1.009,-12.608,0.128,48791,,40053,40.5,012-register-file-tables.rst
+r30,base,1576a51,10_global_route (congested route on request; flow at 0ac4757),-0.685,-3.000,0.090,43346,,40009,40.3,012-register-file-tables.rst
