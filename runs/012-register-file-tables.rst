@@ -125,30 +125,121 @@ Layout
    Total   938395   576315   61.41%   23 / 10 / 43346       (1576a51)
    idle / full load = 5.866 / 35.263 mW = 16.6% (limit 15%)     (1576a51)
 
-The global route demand falls by 7% over both steps and the overflow by a
-quarter. The outline still does not route. An earlier build of
-``1576a51`` that differed only in its scan chain order gave 42,676 tracks
-and 16.4%, and one of ``dc2fa84`` gave 48,486 tracks and 14.98% against
-15.01%, so differences of a few percent in these figures are placement
-noise.
+At the project's placement density the global route demand falls by 7%
+over both steps and the overflow by a quarter. The outline still does not
+route. An earlier build of ``1576a51`` that differed only in its scan chain
+order gave 42,676 tracks and 16.4%. How far the figures move with the
+placement alone is measured below.
 
 Idle power
 ----------
 
-The ``hclk`` side behaves as intended. In idle the subtrees of both table
-gates draw nothing, and the ``hclk`` trunk falls from 0.347 to 0.204 mW with
-a tree 164 buffers smaller. The rise at ``1576a51`` is in the ``clk`` tree,
-which neither change touches: its sinks are the same 5,039, and only their
-placement differs. Its deepest paths run 22 buffers from the pin (14
-before), the fine read channel's subtree ends 11 buffers below its gate (9
-before), and the builder pads the capture, capture row and port 0 gates to
-14 to 18 buffers from the pin (9 to 12 before). That padding lies in front
-of the gates and runs in every cycle. This is the behaviour that the idle
-power record (Idle power: trunks and the capture data bus, Margin) describes,
-where the trunk's cost follows the deepest subtree and moves with every
-placement. Why this placement gives a deeper tree was not found. The clock
-tree step still cannot size a delay chain behind each gate from a first
-tree, so the idle target is missed at ``1576a51`` in this flow.
+In idle the subtrees of both table gates draw nothing at every step, so
+only the two table gates see the running ``hclk``. The ratio itself rose at
+``1576a51``, in the ``clk`` tree, which neither change touches: its sinks
+are the same 5,039 and only their placement differs. Its deepest paths run
+22 buffers from the pin (14 before), the fine read channel's subtree ends
+11 buffers below its gate (9 before), and the builder pads the capture,
+capture row and port 0 gates to 14 to 18 buffers from the pin (9 to 12
+before). That padding lies in front of the gates and runs in every cycle.
+This is the behaviour that the idle power record (Idle power: trunks and
+the capture data bus, Margin) describes, where the trunk's cost follows the
+deepest subtree and moves with every placement.
+
+To size that noise, each RTL was placed again with other global placement
+densities. The frozen RTL gives one placement from 0.50 to 0.54, because the
+placer raises those targets to its minimum feasible density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Density
+     - Ratio
+     - Idle clock tree (mW)
+     - ``clk`` trunk (mW)
+     - ``hclk`` trunk (mW)
+     - Overflow (tracks)
+   * - ``bd014db``
+     - 0.50 to 0.54
+     - 15.4%
+     - 2.282
+     - 1.028
+     - 0.347
+     - 57,644
+   * - ``bd014db``
+     - 0.58
+     - 14.2%
+     - 1.874
+     - 0.771
+     - 0.201
+     - 54,558
+   * - ``dc2fa84``
+     - 0.50
+     - 15.0%
+     - 2.137
+     - 0.902
+     - 0.248
+     - 48,791
+   * - ``dc2fa84``
+     - 0.52
+     - 15.6%
+     - 2.325
+     - 1.101
+     - 0.243
+     -
+   * - ``dc2fa84``
+     - 0.54
+     - 17.1%
+     - 2.947
+     - 1.716
+     - 0.249
+     -
+   * - ``dc2fa84``
+     - 0.58
+     - 15.7%
+     - 2.409
+     - 0.934
+     - 0.292
+     - 54,857
+   * - ``1576a51``
+     - 0.50
+     - 16.6%
+     - 2.838
+     - 1.691
+     - 0.204
+     - 43,346
+   * - ``1576a51``
+     - 0.52
+     - 14.4%
+     - 2.008
+     - 0.870
+     - 0.242
+     - 46,076
+   * - ``1576a51``
+     - 0.54
+     - 14.4%
+     - 2.009
+     - 0.870
+     - 0.242
+     -
+   * - ``1576a51``
+     - 0.58
+     - 18.2%
+     - 3.298
+     - 1.684
+     - 0.232
+     - 45,108
+
+The ``clk`` trunk swings from 0.77 to 1.72 mW with the placement alone, and
+the ratio from 14.2% to 18.2%, so these runs cannot show an effect of either
+change on idle power smaller than about two points. The same holds for the
+17.4% that the idle power record measured for a single level of word gates,
+which it also traced to the ``clk`` trunk. The overflow is steadier: every
+placement of ``1576a51`` stays between 42,676 and 46,076 tracks, against
+54,558 to 57,644 for the frozen RTL. The clock tree step still cannot size
+a delay chain behind each gate from a first tree, which is what would take
+the padding off the trunk. Only the project setting of 0.50 is kept.
 
 Scan chains
 -----------
