@@ -204,13 +204,12 @@ to its registers and stretch the trunk across the core.
 The two tables, the coefficients in ``coefficient_table`` and the block
 results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
 two levels. Each table has a gate at the ``hclk`` pin that opens for a write
-to the table, and behind it each
-word has a gate of its own that opens only for a write to that word, so the
-words load without a hold multiplexer. Every table and word gate also opens
-in reset. The clock tree step moves only the gates clocked straight from a
-clock pin and leaves the word gates beside their words. In idle only the two
-table gates see a running clock, and the padding that balances the word
-gates is put behind the table gates, not on the trunk.
+to the table, and behind it each word has a gate of its own that opens only
+for a write to that word, so the words load without a hold multiplexer. Every
+table and word gate also opens in reset. The clock tree step moves only the
+gates clocked straight from a clock pin and leaves the word gates beside their
+words. In idle only the two table gates see a running clock, and the padding
+that balances the word gates is put behind the table gates, not on the trunk.
 
 The RTL instantiates 123 gates: 27 clocked from the pins (24 on ``clk`` and 3
 on ``hclk``) and the 96 word gates. Synthesis infers 13 more for register
@@ -337,13 +336,12 @@ No region is planned above 65% local density in the narrow revision. The
 placed design measures 527,000 um2 of cells, of which the register file took
 about 170,000 at the freeze, so the register file and the compute units
 together overfill the east region, and the budget above is not yet met
-(``runs/``). The coefficient table, about half of the register file, is now
-a unit of its own, so that it can be placed beside the motion fit that reads
-it. Only the fit's word and index, the write data with its strobe and word
+(``runs/``). The coefficient table, about half of the register file, is now a
+unit of its own, so that it can be placed beside the motion fit that reads it.
+Only the fit's word and index, the write data with its strobe and word
 address, and one read word run between the table and the rest. No placement
-region holds it yet. Channel
-mouths get soft blockages and the macros halos, set from the congestion map of
-the trial placement.
+region holds it yet. Channel mouths get soft blockages and the macros halos,
+set from the congestion map of the trial placement.
 
 Pins
 ~~~~
@@ -376,9 +374,8 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``bd014db``, and with it the outline of both
-revisions. The outline follows from the cell area
-measured on the routed trial layout of run r19, because no layout of the
-frozen outline itself routes.
+revisions. The outline follows from the cell area measured on the routed trial
+layout of run r19, because no layout of the frozen outline itself routes.
 
 .. list-table::
    :header-rows: 1
