@@ -31,3 +31,6 @@ r29,narrow,bd014db,12_final (ECO route kept on request; 862 router violations; 1
 r30,base,bd014db,12_final (congested route of the frozen outline; 17421 router violations),-0.430,-1.753,0.118,57644,,41706,41.3,012-narrow-eco.rst
 r31,narrow,bd014db,12_final (ECO of r30; congested route; 32748 router violations),-0.290,-0.354,0.112,80937,,41706,47.3,012-narrow-eco.rst
 r32,base,bd014db,12_final (r30 built again from an empty tree; same final.def),-0.430,-1.753,0.118,57644,,41706,41.3,012-narrow-eco.rst
+r33,base,bd014db,10_global_route (congested route on request; flow at 0ac4757),-0.430,-1.753,0.118,57644,,41706,41.3,013-register-file-tables.rst
+r34,base,dc2fa84,10_global_route (congested route on request; flow at 0ac4757),-1.009,-12.608,0.128,48791,,40053,40.5,013-register-file-tables.rst
+r35,base,1576a51,10_global_route (congested route on request; flow at 0ac4757),-0.685,-3.000,0.090,43346,,40009,40.3,013-register-file-tables.rst
