@@ -22,7 +22,7 @@ SDC := constraints/mnav_func.sdc constraints/mnav_shift.sdc
 KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-PICTURE := doc/mnav_trial_routed.png
+PICTURE := doc/mnav_base_routed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views synth clean versions test FORCE
@@ -187,7 +187,7 @@ check-floorplan-bad: $(BUILD)/3_pdn.odb
 	@grep -q "^check pin_sides.*FAIL" $(BUILD)/logs/check_floorplan_bad.log && grep -q "^check orientation.*FAIL" $(BUILD)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: failed as expected"
 
-# Layout picture of the routed trial revision: make picture REVISION=trial
+# Layout picture of the routed base revision
 PICTURE_STAGE ?= $(FINAL_STAGE)
 picture: $(PICTURE)
 $(PICTURE): $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
@@ -229,19 +229,17 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 
 # Sign-off of the routed layout
 # Each revision is built and signed off in turn, and the project's own checks
-# run on each final layout. The base and narrow outlines do not route, so
-# their layouts are congested routes, finished on request and signed off for
-# the record of their misses. The target fails if any step fails, after all
-# have run.
+# run on each final layout. The rebuilt base must match the checksums of the
+# signed-off base. The target fails if any step fails, after all have run.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION))
 signoff:
 	@status=0; \
-	for revision in trial base narrow; do \
-	    congested=$$([ $$revision = trial ] && echo 0 || echo 1); \
-	    $(MAKE) signoff-revision REVISION=$$revision ROUTE_CONGESTED=$$congested || status=1; \
-	    $(MAKE) own-checks REVISION=$$revision ROUTE_CONGESTED=$$congested || status=1; \
+	for revision in base narrow; do \
+	    $(MAKE) signoff-revision REVISION=$$revision || status=1; \
+	    $(MAKE) own-checks REVISION=$$revision || status=1; \
 	done; \
+	$(MAKE) check-base-rebuild || status=1; \
 	$(MAKE) check-turnaround check-four-state || status=1; \
 	exit $$status
 
@@ -260,6 +258,7 @@ own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
+	if [ $(REVISION) = narrow ]; then $(MAKE) equiv-narrow check-narrow || status=1; fi; \
 	exit $$status
 
 

@@ -61,10 +61,3 @@ check-base-rebuild-bad:
 	@cmp -s $(BASE_BAD)/final.def $(BUILD_ROOT)/final.def && { echo "$@: the copy was not changed"; exit 1; } || true
 	@$(call expect_failure,eco/base_checksums.py --def $(BASE_BAD)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds \
 	    --check $(BASE_CHECKSUMS),$(BASE_BAD)/check.log,check final.def  FAIL)
-
-# Run the ECO's checks with the narrow revision's own checks
-# They are prerequisites, so a failure here stops the rest of own-checks for
-# the narrow revision; make signoff still runs the other revisions.
-ifeq ($(REVISION),narrow)
-own-checks: equiv-narrow check-narrow
-endif

@@ -96,9 +96,35 @@ puts [format "floorplan: %s core %.2f x %.2f um, die %.2f x %.2f um" $revision \
     [microns [expr {[lindex $narrow_core 2] - $core_lx}]] [microns $core_h] \
     [microns [expr {[lindex $narrow_die 2] - $die_lx}]] [microns [expr {$die_uy - $die_ly}]]]
 
-# Place the SRAMs where the base has them
+# Find the base's open region, the widest span between macro columns or east
+# of the last one. Macros and blockages east of it move in with the edge, so
+# that the strip comes out of the open region.
+set spans {}
 foreach macro $macros {
     lassign $macro name x y orient
+    set width [[[$block findInst $name] getMaster] getWidth]
+    lappend spans [list $x [expr {$x + $width}]]
+}
+set spans [lsort -unique -integer -index 0 $spans]
+set open_ux $core_ux
+set widest 0
+for {set index 0} {$index < [llength $spans]} {incr index} {
+    set left [lindex $spans $index 1]
+    set right [expr {$index + 1 < [llength $spans] ? [lindex $spans [expr {$index + 1}] 0] : $core_ux}]
+    if {$right - $left > $widest} {
+        set widest [expr {$right - $left}]
+        set open_ux $right
+    }
+}
+proc moved_x {x} {
+    expr {$x >= $::open_ux ? $x - $::strip : $x}
+}
+
+# Place the SRAMs where the base has them, less the strip east of the open
+# region
+foreach macro $macros {
+    lassign $macro name x y orient
+    set x [moved_x $x]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: macro $name of the base is not in the netlist"
@@ -117,6 +143,8 @@ foreach macro $macros {
 # Copy the blockages
 foreach blockage $blockages {
     lassign $blockage lx ly ux uy soft density
+    set lx [moved_x $lx]
+    set ux [moved_x $ux]
     set copy [odb::dbBlockage_create $block $lx $ly $ux $uy]
     if {$soft} { $copy setSoft }
     if {$density > 0} { $copy setMaxDensity $density }

@@ -49,7 +49,7 @@ dict for {pin net_name} $pins {
 }
 
 # Part abutting cells whose implant shapes break npc.2
-# An o21ai_0 beside an and2_0 left the npc spacing short on the trial layout,
+# An o21ai_0 beside an and2_0 left the npc spacing short on a routed layout,
 # so each such pair gets a free site between its cells.
 set npc_pairs {{sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}}
 set rows [dict create]

@@ -48,8 +48,15 @@ puts [format "floorplan: channels south %.2f, coarse %.2f, fine %.2f, north %.2f
     [expr {$row_bottom(2) - $row_bottom(1) - $sram_height}] $north_channel]
 
 # Macro columns, one for each set
+# Columns from open_column on are packed against the east edge, so that the
+# open region lies between the two groups.
+set core_span [expr {$core_ux - $core_lx}]
 for {set column 0} {$column < 3} {incr column} {
-    set offset [expr {$west_channel + $column * ($sram_width + $column_gap)}]
+    if {$column < $open_column} {
+        set offset [expr {$west_channel + $column * ($sram_width + $column_gap)}]
+    } else {
+        set offset [expr {$core_span - $east_channel - (3 - $column) * $sram_width - (2 - $column) * $column_gap}]
+    }
     set column_left($column) [expr {$core_lx + [snap $offset $site_width]}]
 }
 
@@ -70,6 +77,7 @@ foreach inst [srams] {
 # The blockages are soft, so that the legalizer may still use them.
 for {set bank 0} {$bank < 3} {incr bank} {
     for {set column 0} {$column < 2} {incr column} {
+        if {$column + 1 == $open_column} continue
         set left [expr {$column_left($column) + $sram_width + $macro_halo}]
         set right [expr {$column_left([expr {$column + 1}]) - $macro_halo}]
         set bottom $row_bottom($bank)

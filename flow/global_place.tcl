@@ -10,46 +10,76 @@ set_dont_use $dont_use
 # cells.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Cap the density of the horizontal channels during global placement only.
-# Taps lie under the caps, which the legalizer's check would refuse, and the
-# read network needs no cap once it is placed.
-set field_ux 0
+# Find the open region, the widest span between the macro columns or east
+# of them
+set core [$block getCoreArea]
+set columns {}
+set field_ly Inf
+set field_uy 0
 set row_bottoms {}
 foreach inst [srams] {
     set box [$inst getBBox]
-    set field_ux [expr {max($field_ux, [microns [$box xMax]])}]
+    lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
     lappend row_bottoms [microns [$box yMin]]
+    set field_ly [expr {min($field_ly, [microns [$box yMin]])}]
+    set field_uy [expr {max($field_uy, [microns [$box yMax]])}]
 }
-set core [$block getCoreArea]
-set channel_bottom [microns [$core yMin]]
+set columns [lsort -unique -real -index 0 $columns]
+set edges [concat [lmap column $columns { lindex $column 1 }] [microns [$core xMax]]]
+set open_lx 0
+set open_ux 0
+for {set index 0} {$index < [llength $columns]} {incr index} {
+    set left [lindex $edges $index]
+    set right [expr {$index + 1 < [llength $columns] ? [lindex $columns [expr {$index + 1}] 0] : [microns [$core xMax]]}]
+    if {$right - $left > $open_ux - $open_lx} {
+        set open_lx $left
+        set open_ux $right
+    }
+}
+puts [format "global_place: open region from x %.2f to %.2f um" $open_lx $open_ux]
+
+# Cap the density of the horizontal channels during global placement only.
+# Taps lie under the caps, which the legalizer's check would refuse, and the
+# read network needs no cap once it is placed.
 set caps {}
+set channel_bottom [microns [$core yMin]]
 foreach row_bottom [lsort -real -unique $row_bottoms] {
-    lappend caps [create_blockage -region [list [microns [$core xMin]] $channel_bottom \
-        [expr {$field_ux - $channel_open}] $row_bottom] -max_density $channel_density]
+    set west_end [expr {$open_lx - $channel_open}]
+    set east_start [expr {$open_ux + $channel_open}]
+    if {$west_end > [microns [$core xMin]]} {
+        lappend caps [create_blockage -region [list [microns [$core xMin]] $channel_bottom $west_end $row_bottom] \
+            -max_density $channel_density]
+    }
+    if {$east_start < [microns [$core xMax]]} {
+        lappend caps [create_blockage -region [list $east_start $channel_bottom [microns [$core xMax]] $row_bottom] \
+            -max_density $channel_density]
+    }
     set channel_bottom [expr {$row_bottom + $sram_height}]
 }
 
 # Cap the north strip
 if {$north_density < 100} {
     lappend caps [create_blockage -region [list [microns [$core xMin]] $channel_bottom \
-        [expr {$field_ux + $macro_halo}] [microns [$core yMax]]] -max_density $north_density]
+        [expr {$open_lx + $macro_halo}] [microns [$core yMax]]] -max_density $north_density]
 }
 
-# Cap the column gaps and the west channel along the macro field
-set columns {}
-set field_ly Inf
-set field_uy 0
-foreach inst [srams] {
-    set box [$inst getBBox]
-    lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
-    set field_ly [expr {min($field_ly, [microns [$box yMin]])}]
-    set field_uy [expr {max($field_uy, [microns [$box yMax]])}]
+# Cap the part of the open region that the narrow revision gives up
+# The base then places its cells as the narrow revision does, and keeps the
+# strip for wires. Left free, the wider open region drew the complex
+# correlator into it and the coefficient table along the north strip, which
+# overflowed the north strip (runs/014).
+if {$revision ne "narrow" && $open_ux - $open_lx > $narrow_strip} {
+    lappend caps [create_blockage -region [list [expr {$open_ux - $narrow_strip}] [microns [$core yMin]] \
+        $open_ux [microns [$core yMax]]] -max_density $strip_density]
 }
-set columns [lsort -unique -real -index 0 $columns]
+
+# Cap the column gaps and the west and east channels along the macro field
 set gap_left [microns [$core xMin]]
-foreach column $columns {
+foreach column [concat $columns [list [list [microns [$core xMax]] 0]]] {
     lassign $column column_lx column_ux
-    lappend caps [create_blockage -region [list $gap_left $field_ly $column_lx $field_uy] -max_density $gap_density]
+    if {$gap_left != $open_lx && $column_lx > $gap_left} {
+        lappend caps [create_blockage -region [list $gap_left $field_ly $column_lx $field_uy] -max_density $gap_density]
+    }
     set gap_left $column_ux
 }
 

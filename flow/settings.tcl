@@ -57,11 +57,11 @@ set sdc_func constraints/mnav_func.sdc
 set sdc_shift constraints/mnav_shift.sdc
 
 # Floorplan: outline
-# Frozen at RTL freeze from the cell area of the routed trial revision, 525,899
-# um2, and taps at 1.6% of the free area: 40% then gives 1.370 mm2 of free area
-# and, with the macros, a core of 3.930 mm2 at 1.5:1.
-set core_width 2428.1
-set core_height 1618.7
+# The outline frozen with the RTL, 2,428.1 x 1,618.7 um at 40%, does not
+# route (runs/014). The base is laid out in the smallest outline at 1.5:1 in
+# which both revisions route clean.
+set core_width 2565.7
+set core_height 1710.1
 set core_margin 10.0
 set utilization_base 40.0
 set utilization_narrow 46.0
@@ -69,22 +69,24 @@ set utilization_narrow 46.0
 # Floorplan: macro field
 set sram_width 683.1
 set sram_height 416.54
-set west_channel 30.0
-# The column gaps carry only the port 0 and port 1 address pins of the
-# macros beside them, so the field is packed west and the east region widened.
-set column_gap 24.0
-set south_channel 30.0
-# The inner channels are sized for the read network's wires, about 200 along
-# each channel, not for cells: at 73 um the fine channel overflowed with the
-# read network alone.
-set coarse_channel 100.0
-set fine_channel 100.0
+set west_channel 41.8
+# The open region lies between the second and third columns, so that every
+# row's read data crosses at most one column to reach it. The third column
+# stands east_channel from the core's east edge, which the result pins face.
+set column_gap 50.0
+set open_column 2
+set east_channel 30.0
+# The inner channels give height to the north strip, which carried four times
+# their overflow at the frozen outline.
+set south_channel 37.9
+set coarse_channel 117.0
+set fine_channel 120.0
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
 set channel_mouth 30.0
 # Banks 1 and 2 are mirrored so that all three coarse read ports (port 1, on
-# the macro's top edge) face the two inner channels, which open into the east
+# the macro's top edge) face the two inner channels, which open into the open
 # region where the lag lanes sit. With bank 2 upright its coarse port faced
 # north and drew the lanes into the north-west.
 set bank_orient {R0 MX MX}
@@ -116,15 +118,17 @@ set tap_distance 14
 set place_density 0.50
 # The channels between the macro rows take the read network at about 15%
 # cell density, under a cap that keeps the compute units out of them but for
-# their east ends, which open into the east region.
+# their ends at the open region.
 set channel_density 25
 set channel_open 150.0
-# The column gaps and the west channel carry every vertical wire between the
-# macro rows west of the east region, so cells are kept out of them.
+# The column gap and the west and east channels carry every vertical wire
+# between the macro rows outside the open region, so cells are kept out of
+# them.
 set gap_density 10
-# A cap on the north strip keeps the correlator out of it where the east
-# region has room for it, as in the trial revision.
 set north_density 100
+# The base keeps the part of the open region that the narrow revision gives
+# up nearly free of cells during global placement.
+set strip_density 10
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -171,11 +175,14 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # Global route
-# A route whose global route overflows is finished only on request
+# A route whose global route overflows its budget is finished only on request
 # (ROUTE_CONGESTED=1), so that the layout can be timed and checked. It is a
 # record of the misses and is never signed off.
 set route_congested [expr {[info exists ::env(ROUTE_CONGESTED)] ? $::env(ROUTE_CONGESTED) : 0}]
 set congested_route_rounds 12
+# The detailed router closed every layout whose global route left at most
+# 41,495 tracks of overflow at these adjustments, and none with 57,644 or more.
+set overflow_budget 45000
 # Capacity is cut on the lower layers, where pin access crowds, and only in
 # the global route step, because the placer reads the same adjustments and
 # spreads cells by them.
@@ -214,19 +221,4 @@ set base_core_width $core_width
 set narrow_core_width [expr {$core_width - $narrow_strip}]
 if {$revision eq "narrow"} {
     set core_width $narrow_core_width
-}
-
-# Trial revision
-# The smallest outline at 1.5:1 found in which the same netlist routes and
-# closes timing, 13% more core area than the base revision. The extra height and width go to
-# the channels and gaps, in proportion to what each carried at 40%.
-if {$revision eq "trial"} {
-    set core_width 2584.3
-    set core_height 1722.8
-    set west_channel 43.4
-    set column_gap 53.5
-    set south_channel 39.0
-    set coarse_channel 140.3
-    set fine_channel 140.3
-    set north_density 30
 }

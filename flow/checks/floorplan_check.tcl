@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
 set free_area [expr {$core_w * $core_h - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set target [expr {$revision eq "narrow" ? $utilization_narrow : $utilization_base}]
-# The trial revision is held to the base revision's target, which it misses
-# by design.
+# The base revision is held to the specification's target, which its
+# outline misses (runs/014).
 verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
     [format "%.1f%% of %.3f mm2 free, target %.0f%%" $utilization [expr {$free_area / 1e6}] $target]
 
