@@ -112,3 +112,53 @@ it. Bench runs are named by their ``+test`` argument.
        samples and no beat was dropped. Any other ping gives a status 2 packet
        and invalidates the reference.
      - Bench runs ``reset_core`` and ``stream_errors``
+
+Changes after the freeze
+------------------------
+
+The second review read the requirements and the plan after its four changes
+after the freeze: two-level gating of the register file's tables, the
+coefficient table as a unit of its own, the macro field with the open region
+between the second and third columns, and the larger outline. It worked the
+channel and open-region demand in both outlines, the half-cycle SRAM reads,
+idle power, the resets, the turnaround, the AHB read path and the pin rules,
+and found faults in three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - 15. The larger base outline (2,565.7 x 1,710.1 um core) also widens the
+       narrow revision: its core is about 108 um wider than the frozen narrow
+       core, so it overlaps the image former's strip as sized at the freeze.
+     - high
+     - No change. The frozen outline does not route after three structural
+       attempts, so the base takes the smallest outline at 1.5:1 in which both
+       revisions route, and the narrow strip keeps the frozen share of the
+       free area. Both outlines miss the specification's, and
+       ``signoff/pending`` lists the die area and utilization with their
+       figures.
+     - Record "Structural attempts on the frozen outline"; floorplan check and
+       the die-area goal
+   * - 16. The RTL changed after the freeze, so the narrow revision cannot be
+       proved against the frozen netlist of ``bd014db``.
+     - medium
+     - No change. The two RTL changes answer the routing demand of the frozen
+       outline and were verified as every RTL change is. The freeze is
+       declared again at the last of them, and both revisions take that
+       netlist.
+     - Plan, RTL freeze; ``make equiv-narrow``
+   * - 17. The plan opened the table and word gates "in reset" without naming
+       the reset. If ``rst_n`` opened them, every word with no hold
+       multiplexer would load the write data or the result bus, and a core
+       reset would lose the configuration.
+     - high
+     - The plan now says that only ``ahb_hresetn`` opens the gates, and the
+       words clear through their own asynchronous reset from ``ahb_hresetn``.
+       ``rst_n`` reaches neither the tables nor their gates.
+     - Bench run ``registers`` (all 48 coefficients read back after a core
+       reset with ENABLE set) and ``reset_fabric`` (reset values after a
+       minimum-length fabric reset)

@@ -206,7 +206,10 @@ results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
 two levels. Each table has a gate at the ``hclk`` pin that opens for a write
 to the table, and behind it each word has a gate of its own that opens only
 for a write to that word, so the words load without a hold multiplexer. Every
-table and word gate also opens in reset. The clock tree step moves only the
+table and word gate also opens while ``ahb_hresetn`` is asserted, and the
+words clear through their own asynchronous reset from ``ahb_hresetn``.
+``rst_n`` reaches neither the tables nor their gates, so a core reset keeps
+the configuration and the posted results. The clock tree step moves only the
 gates clocked straight from a clock pin and leaves the word gates beside their
 words. In idle only the two table gates see a running clock, and the padding
 that balances the word gates is put behind the table gates, not on the trunk.
@@ -242,106 +245,57 @@ Utilization is the placed standard-cell area (logic, buffers, clock tree and
 taps, without fill or decap) over the core area that the macros leave free. The
 project's floorplan check measures it.
 
-At the first full pass, with an estimated 0.53 mm2 of cells, 40% gave 1.33
-mm2 of free area and a core of 2,414 x 1,609 um. At RTL freeze the measured
-area replaced the estimate (see RTL freeze below): 40% of the free area gives
-a core of 2,427.88 x 1,618.40 um, with 2.56 mm2 of macros (nine of 683.1 x
-416.54 um).
-
 The macros stand in three rows of three, one row for each bank and the three
-sets along each row. A channel of 30 um separates the west column from the core
-edge, because the macros' port 0 control pins face it, and it holds capture
-beside the echo pins. The columns are 24 um apart, enough for the address pins
-of the macros on either side, so the field is packed west and leaves an east
-region of about 287 um for the compute units. Banks 1 and 2 are mirrored, so
-that all three coarse read ports face the two inner channels, which open into
-the east region. The inner channels are 100 um high, sized for the read
-network's wires rather than its cells. During global placement the channels
-are held to 25% density, except at their east ends, so that the compute units
-do not string out along them, and the column gaps and the west channel to 10%,
-because they carry every vertical wire between the macro rows west of the
-east region. Each capture register is placed by the flow in the first row
-outside its macro's data pin, in pin order, before the rest is placed. Macros
-are flush with the core edge or at least 14 um from it, because shorter rows
-get no tap.
+sets along each row. Sets 0 and 1 are packed against the west edge: a channel
+of about 40 um separates the west column from the core edge, because the
+macros' port 0 control pins face it and capture sits there beside the echo
+pins, and a gap of about 50 um separates the two columns. The open region lies
+between the second and the third column, and the third column stands 30 um
+from the east edge. Every row's read data then has at most one column to
+cross to reach the open region, where the set and bank selections end and
+the compute units sit, instead of two. Banks 1 and 2 are mirrored, so that
+all three coarse read ports face the two inner channels, which open into the
+open region from both sides. Each capture register is placed by the flow in
+the first row outside its macro's data pin, in pin order, before the rest is
+placed. During global placement the channels are held to 25% density except
+within 150 um of the open region, and the column gap and the west and east
+channels to 10%. Macros are flush with the core edge or at least 14 um from
+it, because shorter rows get no tap.
 
-This outline does not route. The routing demand exceeds the horizontal
-supply of the whole core: the channels, about 370 um high in all, carry every
-horizontal wire west of the east region, and the read network's 576 captured
-bits and the register file's 3,400 flops take half of the wire length. No
-placement was found whose global route ends without overflow
-(``runs/009-routable-outline.rst``). At the frozen outline the global route
-leaves 57,644 tracks over capacity, and a detailed route finished on request
-stops with 17,421 violations (``runs/011-frozen-outline.rst``).
+The channel heights follow the global route's overflow by region, not the
+cell area: at the frozen outline the north strip, which holds the register
+file, the coefficient table and the complex correlator under the AHB pins,
+carried four times the overflow of the coarse channel. The south channel keeps
+about 36 um for bank 0's port 0, the inner channels take about 120 um each, and
+the north strip the rest, about 190 um.
 
-Trial revision
-~~~~~~~~~~~~~~
+In the narrow revision the strip comes out of the open region: the third
+column moves west with the east edge, and the first two columns, the channel
+heights and every north, south and west pin stay where they are.
 
-The trial revision (``make REVISION=trial``, ``signoff/mnav_trial.toml``)
-lays out the same netlist in the smallest outline at 1.5:1 found in which it
-routes and meets timing and the electrical limits: a core of 2,584.28 x
-1,721.76 um, 13% more core area than the frozen outline, where the placed
-cells fill 30.9% of the free area. Its extra height and width go to the
-channels and gaps: west channel 43.4 um, column gaps 53.5 um, south channel
-39.0 um, inner channels 140.3 um. The north strip is held to 30% density,
-which keeps the complex correlator and the register file in the east region.
-Outlines down to 2,499.64 x 1,667.36 um (35.9%) route, but leave slew and
-setup misses on wires led round the crowded channels
-(``runs/011-frozen-outline.rst``). The trial misses the specification's
-utilization, and the floorplan check says so.
+Outline
+~~~~~~~
 
-Region budget
-~~~~~~~~~~~~~
+The outline frozen with the RTL, a core of 2,427.88 x 1,618.40 um at 40%, does
+not route. The record "Structural attempts on the frozen outline" gives the
+three attempts on it (RTL that cuts the register file's wires, the macro
+arrangement above, and channels sized by data flow) and their global and
+detailed routes. The best combination stops the detailed router at about
+2,000 violations at 40%, and the narrow outline at 46% overflows by more than
+72,000 tracks.
 
-Area is budgeted against the narrow outline, where it is tightest. The narrow
-revision takes an east strip that raises utilization from 40% to 46%: the free
-area falls to 0.53 / 0.46 = 1.15 mm2, so the core narrows to about 2,306 um and
-the strip is about 108 um wide.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Holds
-     - Free area, narrow (mm2)
-     - Planned cells (mm2)
-     - Density
-   * - East region (about 107 x 1,250 um)
-     - Lanes, peak search, CORDIC, weight, fit, result stream
-     - 0.13
-     - 0.08
-     - 62%
-   * - Inner channels, east parts
-     - Complex correlator, the rest of the compute units
-     - 0.27
-     - 0.17
-     - 63%
-   * - Inner channels, west parts, and column gaps
-     - Set and bank muxes, capture registers, sequencer
-     - 0.40
-     - 0.10
-     - 25%
-   * - North channel
-     - Register file and bridge under the AHB pins
-     - 0.21
-     - 0.13
-     - 62%
-   * - West and south channels
-     - Capture, port 0 capture registers
-     - 0.13
-     - 0.05
-     - 38%
-
-No region is planned above 65% local density in the narrow revision. The
-placed design measures 527,000 um2 of cells, of which the register file took
-about 170,000 at the freeze, so the register file and the compute units
-together overfill the east region, and the budget above is not yet met
-(``runs/``). The coefficient table, about half of the register file, is now a
-unit of its own, so that it can be placed beside the motion fit that reads it.
-Only the fit's word and index, the write data with its strobe and word
-address, and one read word run between the table and the rest. No placement
-region holds it yet. Channel mouths get soft blockages and the macros halos,
-set from the congestion map of the trial placement.
+The base revision is therefore laid out in the smallest outline at 1.5:1 found
+in which both revisions route clean: a core of 2,565.88 x 1,710.88 um, 11.7%
+more core area than the frozen outline. The narrow revision's strip takes the
+same share of the free area as at the freeze, 1 - 40/46, and is 139.38 um
+wide. During the base's global placement the part of the open region that
+the narrow revision gives up is held to 10% density, so that both revisions
+place their units alike and the base keeps that part for wires. Without it,
+bases of this size fell at random into a placement with the complex
+correlator in the open region and the coefficient table along the north
+strip, which overflowed. The block misses the specification's outline and
+utilization, and the floorplan check and ``signoff/pending`` give the
+measured figures.
 
 Pins
 ~~~~

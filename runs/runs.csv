@@ -34,3 +34,19 @@ r32,base,bd014db,12_final (r30 built again from an empty tree; same final.def),-
 r33,base,bd014db,10_global_route (congested route on request; flow at 0ac4757),-0.430,-1.753,0.118,57644,,41706,41.3,013-register-file-tables.rst
 r34,base,dc2fa84,10_global_route (congested route on request; flow at 0ac4757),-1.009,-12.608,0.128,48791,,40053,40.5,013-register-file-tables.rst
 r35,base,1576a51,10_global_route (congested route on request; flow at 0ac4757),-0.685,-3.000,0.090,43346,,40009,40.3,013-register-file-tables.rst
+r36,base,bd014db,11_detail_route (frozen outline; open region between columns 1 and 2; router stopped at 3841),,,,41495,3841,41706,40.0,014-structural-attempts.rst
+r37,narrow,bd014db,10_global_route (frozen narrow outline; open region in the middle; failed),,,,89131,,41706,,014-structural-attempts.rst
+r38,base,bd014db,11_detail_route (r36 with the unit gates at the trunk hub; router stopped at 2823),,,,38053,2823,41706,40.0,014-structural-attempts.rst
+r39,base,1576a51,11_detail_route (frozen outline; open region in the middle; diverged and stopped),,,,43150,74213,40009,,014-structural-attempts.rst
+r40,narrow,1576a51,10_global_route (frozen narrow outline; open region in the middle; failed),,,,72293,,40009,,014-structural-attempts.rst
+r41,base,bd014db,11_detail_route (r36 with bank 2 upright; stopped),,,,44995,7413,41706,40.0,014-structural-attempts.rst
+r42,base,bd014db,11_detail_route (r36 with the north strip above column 2 capped at 35%; stopped),,,,40625,7689,41706,40.0,014-structural-attempts.rst
+r43,base,1576a51,11_detail_route (frozen outline; channels sized by region overflow; stopped),,,,43549,68252,40009,,014-structural-attempts.rst
+r44,base,1576a51,10_global_route (2565.7 x 1710.1 core; placement regions for the coefficient table and correlator; failed),,,,100238,,40009,,014-structural-attempts.rst
+r45,base,1576a51,14_finish (2523.56 x 1680.96 core; open region in the middle; channels by overflow),0.000,0.000,0.121,16148,0,40009,33.2,014-structural-attempts.rst
+r46,narrow,1576a51,11_detail_route (narrow of the r45 outline; router stopped at 2213),,,,41971,2213,40009,,014-structural-attempts.rst
+r47,narrow,1576a51,11_detail_route (narrow of a 2547.02 x 1697.28 base; router stopped at 866),,,,34779,866,40009,,014-structural-attempts.rst
+r48,base,1576a51,10_global_route (2565.7 x 1710.1 core; failed over the budget),,,,46321,,40009,,014-structural-attempts.rst
+r49,base,1576a51,11_detail_route (2584.3 x 1722.8 core; diverged and stopped),,,,34691,98483,40009,,014-structural-attempts.rst
+r50,base,1576a51,14_finish (2565.7 x 1710.1 core; strip held to 10% in the base),0.000,0.000,0.134,18808,0,40009,,014-structural-attempts.rst
+r51,narrow,1576a51,14_finish (ECO of r50),,,,26194,0,40009,,014-structural-attempts.rst
