@@ -22,10 +22,13 @@ SDC := constraints/mnav_func.sdc constraints/mnav_shift.sdc
 KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad own-checks \
-    timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views synth clean versions test FORCE
+    timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
 # One step at a time: each runs on 8 threads, and the machine is shared.
@@ -49,6 +52,12 @@ $(eval $(call stamp,$(VIEWS)/inputs.sha,flow/macro_views.tcl $(SETTINGS) $(KIT_V
 $(SRAM_VIEWS) &: $(VIEWS)/inputs.sha
 	tclsh flow/macro_views.tcl
 views: $(SRAM_VIEWS)
+
+# npc shapes near each standard cell's left and right edges
+$(NPC_EDGES): scripts/npc_edges.py $(CELL_GDS) $(CELL_LEF)
+	@mkdir -p $(@D)
+	python3 scripts/npc_edges.py $(CELL_GDS) $(CELL_LEF) $@
+npc-edges: $(NPC_EDGES)
 
 # Synthesis
 # Both revisions take the base revision's netlist.
@@ -88,7 +97,7 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 13_eco_script := flow/eco.tcl
 13_eco_input := $(BUILD)/12_final.odb $(SDC) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 14_finish_script := flow/finish.tcl
-14_finish_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt
+14_finish_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt $(NPC_EDGES)
 include eco/eco.mk
 
 # The route mode is an input of global routing, so that a congested route
@@ -136,10 +145,9 @@ eco: $(BUILD)/13_eco.odb
 $(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb FORCE
 	@cmp -s $(BUILD)/$(FINAL_STAGE).def $@ || { cp $(BUILD)/$(FINAL_STAGE).def $@; echo "layout: final.def from $(FINAL_STAGE)"; }
 
-CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    $(CELL_LEF) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 gds: $(BUILD)/$(DESIGN).gds
 $(BUILD)/$(DESIGN).gds: $(BUILD)/final.def flow/gds.py
 	@start=$$(date +%s); \

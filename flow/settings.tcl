@@ -195,6 +195,7 @@ set antenna_margin 30
 
 # Detailed route and finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set npc_edge_table $views_dir/npc_edges.txt
 # Routed layouts are extracted with the kit's rules for each corner and the
 # cut resistances of its nominal technology LEF, as sign-off extracts them.
 # The platform's single rule file read up to 0.3 ns less setup slack than
