@@ -291,3 +291,189 @@ proc keep_scan_enable_tree {keep} {
     }
     return $count
 }
+
+# npc boxes near each master's left and right edges, from the edge table:
+# a dict of master to width, height and a list of {distance y_low y_high}
+# for each side, in nm
+proc read_npc_edges {path} {
+    set edges [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        switch [lindex $line 0] {
+            cell {
+                lassign $line - master width height
+                dict set edges $master [dict create width $width height $height left {} right {}]
+            }
+            box {
+                lassign $line - master side distance y_low y_high
+                dict with edges $master {
+                    lappend $side [list $distance $y_low $y_high]
+                }
+            }
+            default {
+                close $channel
+                error "flow: can't read '$line' in $path"
+            }
+        }
+    }
+    close $channel
+    if {[dict size $edges] == 0} {
+        error "flow: no cells in $path"
+    }
+    return $edges
+}
+
+# Side of a placed cell that faces its neighbour, as nearest npc distance
+# over merged y intervals: a list of {y_low y_high distance}
+proc npc_profile {edges master orient side} {
+    if {$orient in {MY R180}} {
+        set side [expr {$side eq "left" ? "right" : "left"}]
+    }
+    set height [dict get $edges $master height]
+    set boxes {}
+    foreach box [dict get $edges $master $side] {
+        lassign $box distance y_low y_high
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y_high}] [expr {$height - $y_low}]] y_low y_high
+        }
+        lappend boxes [list $distance $y_low $y_high]
+    }
+    set ys [lsort -integer -unique [concat {*}[lmap box $boxes {lrange $box 1 2}]]]
+    set profile {}
+    foreach y_low [lrange $ys 0 end-1] y_high [lrange $ys 1 end] {
+        set nearest ""
+        foreach box $boxes {
+            lassign $box distance low high
+            if {$low <= $y_low && $high >= $y_high && ($nearest eq "" || $distance < $nearest)} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq ""} continue
+        set last [lindex $profile end]
+        if {[lindex $last 1] == $y_low && [lindex $last 2] == $nearest} {
+            lset profile end 1 $y_high
+        } else {
+            lappend profile [list $y_low $y_high $nearest]
+        }
+    }
+    return $profile
+}
+
+# Corners of a profile that stand out towards the neighbour, each with the
+# way it faces in y (1 up, -1 down)
+proc npc_corners {profile} {
+    set corners {}
+    set count [llength $profile]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $profile $index] y_low y_high distance
+        lassign [lindex $profile [expr {$index - 1}]] - below_high below
+        if {$index == 0 || $below_high != $y_low || $below > $distance} {
+            lappend corners [list $distance $y_low -1]
+        }
+        lassign [lindex $profile [expr {$index + 1}]] above_low - above
+        if {$index == $count - 1 || $above_low != $y_high || $above > $distance} {
+            lappend corners [list $distance $y_high 1]
+        }
+    }
+    return $corners
+}
+
+# Shortest distance from a corner to the other side's npc, in nm, over all
+# of it or only over the part that the corner faces
+proc npc_corner_distance {corner profile facing} {
+    lassign $corner corner_distance y way
+    set shortest ""
+    foreach interval $profile {
+        lassign $interval y_low y_high distance
+        if {$facing && ($way > 0 ? $y_high <= $y : $y_low >= $y)} continue
+        set dx [expr {max(0, $corner_distance + $distance)}]
+        set dy [expr {max(0, $y_low - $y, $y - $y_high)}]
+        set length [expr {hypot($dx, $dy)}]
+        if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+        }
+    }
+    return $shortest
+}
+
+# Whether two abutting cells space their npc shapes 0 to 0.27 um apart
+# Shapes that touch across the edge merge, but the notch that they can then
+# leave is checked like any other space: o21ai_0 beside and2_0 leaves one
+# 0.16 um wide.
+proc npc_conflict {edges left left_orient right right_orient} {
+    set spacing 270
+    set left_profile [npc_profile $edges $left $left_orient right]
+    set right_profile [npc_profile $edges $right $right_orient left]
+
+    # Check facing edges that overlap in y
+    foreach left_interval $left_profile {
+        lassign $left_interval left_low left_high left_distance
+        foreach right_interval $right_profile {
+            lassign $right_interval right_low right_high right_distance
+            set gap [expr {$left_distance + $right_distance}]
+            if {min($left_high, $right_high) > max($left_low, $right_low) && $gap > 0 && $gap < $spacing} {
+                return 1
+            }
+        }
+    }
+
+    # Check corners against the other side
+    # A corner that the other side's npc touches is merged into it and has
+    # no space of its own.
+    foreach {corners profile} [list [npc_corners $left_profile] $right_profile [npc_corners $right_profile] $left_profile] {
+        foreach corner $corners {
+            if {[npc_corner_distance $corner $profile 0] == 0} continue
+            set length [npc_corner_distance $corner $profile 1]
+            if {$length ne "" && $length < $spacing} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Abutting pairs of placed cells in each row whose npc shapes conflict, as
+# {left right} instance pairs
+proc npc_pairs {block edges} {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x $inst]
+    }
+    set cache [dict create]
+    set pairs {}
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set index 1} {$index < [llength $cells]} {incr index} {
+            lassign [lindex $cells [expr {$index - 1}]] left_x left
+            lassign [lindex $cells $index] right_x right
+            if {$left_x + [[$left getMaster] getWidth] != $right_x} continue
+            set key [list [[$left getMaster] getName] [$left getOrient] [[$right getMaster] getName] [$right getOrient]]
+            foreach master [list [lindex $key 0] [lindex $key 2]] {
+                if {![dict exists $edges $master]} {
+                    error "flow: $master is not in the npc edge table"
+                }
+            }
+            if {![dict exists $cache $key]} {
+                dict set cache $key [npc_conflict $edges {*}$key]
+            }
+            if {[dict get $cache $key]} {
+                lappend pairs [list $left $right]
+            }
+        }
+    }
+    return $pairs
+}
+
+# Count of npc pairs and the first few by master and orientation
+proc report_npc_pairs {prefix pairs} {
+    puts "$prefix: [llength $pairs] abutting pairs break npc spacing"
+    foreach pair [lrange $pairs 0 9] {
+        lassign $pair left right
+        puts [format "%s:   %s %s | %s %s (%s, %s)" $prefix \
+            [[$left getMaster] getName] [$left getOrient] [[$right getMaster] getName] [$right getOrient] \
+            [$left getName] [$right getName]]
+    }
+}

@@ -48,33 +48,26 @@ dict for {pin net_name} $pins {
     dict set reroute [[$iterm getNet] getName] 1
 }
 
-# Part abutting cells whose implant shapes break npc.2
-# An o21ai_0 beside an and2_0 left the npc spacing short on a routed layout,
-# so each such pair gets a free site between its cells.
-set npc_pairs {{sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    dict lappend rows $y [list $x $inst]
-}
-set parted {}
-dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set index 1} {$index < [llength $cells]} {incr index} {
-        lassign [lindex $cells [expr {$index - 1}]] left_x left
-        lassign [lindex $cells $index] right_x right
-        if {$left_x + [[$left getMaster] getWidth] != $right_x} continue
-        set pair [list [[$left getMaster] getName] [[$right getMaster] getName]]
-        foreach known $npc_pairs {
-            if {$pair eq $known || $pair eq [lreverse $known]} {
-                lappend parted $right
-            }
-        }
+# Part abutting cells whose npc shapes break npc.2
+# The LEF views carry no npc, so the placer abuts cells whose shapes stand
+# under 0.27 um apart across the shared edge. Each such pair gets a free site
+# between its cells, on the side of the one that can move.
+set npc_edges [read_npc_edges $npc_edge_table]
+set npc_found [npc_pairs $block $npc_edges]
+report_npc_pairs finish $npc_found
+set padding [dict create]
+foreach pair $npc_found {
+    lassign $pair left right
+    if {[$right getPlacementStatus] eq "PLACED"} {
+        dict set padding $right left 1
+    } else {
+        dict set padding $left right 1
     }
 }
-foreach inst $parted {
-    set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1
+set parted [dict keys $padding]
+dict for {inst sides} $padding {
+    set_placement_padding -instances [sta::find_instance [$inst getName]] \
+        -left [dict exists $sides left] -right [dict exists $sides right]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -84,7 +77,7 @@ foreach inst $parted {
 }
 puts "finish: [llength $parted] cells parted from a neighbour for npc spacing"
 
-# Legalize the new and parted cells alone and route their nets again
+# Legalize the new and parted cells alone
 set locked {}
 foreach inst [$block getInsts] {
     if {$inst in $parted} continue
@@ -99,6 +92,15 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# Check that legalization left no pair
+set npc_left [npc_pairs $block $npc_edges]
+if {[llength $npc_left]} {
+    report_npc_pairs finish $npc_left
+    error "finish: [llength $npc_left] abutting pairs still break npc spacing after legalization"
+}
+
+# Route their nets again
 foreach net_name [dict keys $reroute] {
     set net [$block findNet $net_name]
     if {[$net getWire] ne "NULL"} {
