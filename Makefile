@@ -263,6 +263,7 @@ signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN)
 own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-npc NPC_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \

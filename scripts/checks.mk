@@ -8,7 +8,7 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 CLOCK_GATES_DIR := $(CHECKS_DIR)/clock_gates
 
 .PHONY: check-turnaround check-turnaround-bad check-four-state check-four-state-netlist check-four-state-bad \
-    check-scan check-scan-bad check-clock-gates check-clock-gates-bad
+    check-scan check-scan-bad check-clock-gates check-clock-gates-bad check-npc check-npc-bad
 
 # Run a check that must fail, and fail unless it does for the reason given: $(call expect_failure,COMMAND,LOG,REASON)
 expect_failure = mkdir -p $(dir $(2)); \
@@ -71,3 +71,31 @@ $(CLOCK_GATES_BAD): rtl/motion_fit.sv
 
 check-clock-gates-bad: $(CLOCK_GATES_BAD)
 	@$(call expect_failure,$(call clock_gates_run,bad) --tests workload --swap $(CLOCK_GATES_BAD),$(CLOCK_GATES_DIR)/bad_run.log,u_motion_fit.u_clock_gate gives an edge while a ping is captured)
+
+# npc spacing between abutting cells of a routed layout, which the check
+# reads and leaves unchanged
+NPC_STAGE ?= $(FINAL_STAGE)
+npc_run = mkdir -p $(BUILD)/logs; NPC_DB=$(1) $(call route,flow/checks/npc_check.tcl,$(2))
+
+check-npc: $(BUILD)/$(NPC_STAGE).odb $(NPC_EDGES)
+	@$(call npc_run,$<,$(BUILD)/logs/check_npc.log) || { grep "^check" $(BUILD)/logs/check_npc.log; exit 1; }
+	@grep "^check" $(BUILD)/logs/check_npc.log
+
+# Copies of that layout with an o21ai_0 against an and2_0, and one site apart
+NPC_CASES := $(BUILD)/npc_abutting.odb $(BUILD)/npc_apart.odb
+
+$(NPC_CASES) &: $(BUILD)/$(NPC_STAGE).odb tests/cases/npc_pair.tcl
+	@mkdir -p $(BUILD)/logs
+	@NPC_DB=$< $(call route,tests/cases/npc_pair.tcl,$(BUILD)/logs/npc_pair.log) || { tail -20 $(BUILD)/logs/npc_pair.log; exit 1; }
+	@grep "^npc_pair:" $(BUILD)/logs/npc_pair.log
+
+check-npc-bad: $(NPC_CASES) $(NPC_EDGES)
+	@if $(call npc_run,$(BUILD)/npc_abutting.odb,$(BUILD)/logs/check_npc_abutting.log); then \
+	    grep "^check" $(BUILD)/logs/check_npc_abutting.log; echo "$@: the check passed an o21ai_0 against an and2_0"; exit 1; fi
+	@grep "^check" $(BUILD)/logs/check_npc_abutting.log
+	@grep -q "o21ai_0 R0 | sky130_fd_sc_hd__and2_0 R0" $(BUILD)/logs/check_npc_abutting.log \
+	    || { echo "$@: the check failed, but not on the o21ai_0 and the and2_0"; exit 1; }
+	@$(call npc_run,$(BUILD)/npc_apart.odb,$(BUILD)/logs/check_npc_apart.log) \
+	    || { grep "^check" $(BUILD)/logs/check_npc_apart.log; echo "$@: the check failed the pair one site apart"; exit 1; }
+	@grep "^check" $(BUILD)/logs/check_npc_apart.log
+	@echo "$@: failed the abutting pair and passed the parted one, as expected"
