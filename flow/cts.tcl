@@ -96,6 +96,21 @@ puts "cts: $buffered small gated clocks buffered"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
+# Size up the gates behind other gates
+# A register behind two gates arrives later than one behind a single gate,
+# and the table words drive the AHB read data, so they count against the port
+# skew budget. The stronger gate takes about 0.1 ns off each word's branch.
+set inner_gates 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} continue
+    if {![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $inner_gate_cell]
+    incr inner_gates
+}
+puts "cts: $inner_gates gates behind another gate sized to $inner_gate_cell"
+
 # Keep the unit gates where they stand
 # The tree builder otherwise moves each gate to its registers, and the trunk
 # then runs across the whole core in every cycle.

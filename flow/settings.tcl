@@ -164,11 +164,13 @@ set place_setup_margin 0.0
 # sdlclkp named u_cell inside its wrapper.
 set unit_gate_pattern {u_*.u_cell}
 set unit_gate_columns 3
+set inner_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.25
 # Sign-off holds register clock pins to 150 ps at the typical corner, and the
-# tree is built at the slow corner, whose edges are slower.
-set cts_max_sink_slew 0.2
+# tree is built at the slow corner, whose edges are slower. At 0.2 ns the
+# words behind the stronger inner gates reached 168 ps at the typical corner.
+set cts_max_sink_slew 0.17
 set cts_small_clock_buffer sky130_fd_sc_hd__clkbuf_2
 set cts_small_clock_sinks 10
 set cts_setup_margin 0.05
