@@ -252,10 +252,11 @@ signoff:
 	exit $$status
 
 # Only SIGNOFF PASS counts: an open verdict, whose misses are all on the
-# pending list, still fails the target.
+# pending list, still fails the target. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "signoff-revision: $(REVISION) is not signed off"; exit 1; }
 
 # The project's own checks on one revision's final layout, with the typical

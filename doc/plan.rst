@@ -393,3 +393,11 @@ the register file holds through the data phase. At synthesis, before any
 wire, the worst ``ahb_hrdata`` path keeps 3.77 ns of slack (3.97 ns before).
 The run record "Register file tables: word gates and the coefficient unit"
 gives the layout figures of both changes.
+
+The RTL is frozen again at commit ``1576a51``, the last of these changes, and
+both revisions take its netlist. On the routed base layout (run r52) its cells
+take 529,980 um2 without taps, fill or decap. In the frozen outline, whose
+free area is 1.368 mm2, they would fill 38.7%, or 40.3% with taps at 1.6%, so
+the frozen outline still fits the cells at the specification's 40%. It fails
+on routing, not on area. In the outline that both revisions route in, the
+base measures 30.6% and the narrow revision 35.0%.

@@ -19,7 +19,7 @@ except = ["result_*"]
 reason = "the east pins (the result stream) move in with the east edge, in the base's order and at the base's y positions"
 
 # Outline: the strip along the east edge raises utilization from 40% to 46%
-# at the base's height, die 2,338.18 x 1,640.16 um
+# at the frozen base's height, die 2,338.18 x 1,640.16 um
 [[goal]]
 figure = "die_area_um2"
 max = 3835000
