@@ -109,10 +109,13 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     if {$best eq ""} {
         error "scan_stitch: no chain on $clock can lend a reset flop to chain $index"
     }
+    # Give the lender the borrower's first flop in return, so that the
+    # chains of a clock stay within one flop of each other
     lassign [lindex $chains $lender] lender_clock lender_order
     set position [lsearch -exact $lender_order $lent]
-    lset chains $lender [list $lender_clock [lreplace $lender_order $position $position]]
-    lset chains $index [list $clock [concat $order [list $lent]]]
+    set returned [lindex $order 0]
+    lset chains $lender [list $lender_clock [concat [list $returned] [lreplace $lender_order $position $position]]]
+    lset chains $index [list $clock [concat [lrange $order 1 end] [list $lent]]]
     puts [format "scan_stitch: chain %d borrows %s from chain %d, %.1f um away" $index [$lent getName] $lender $best]
 }
 
