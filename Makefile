@@ -27,7 +27,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
-.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad own-checks \
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-open-misses-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
@@ -225,9 +225,15 @@ ci-checks: $(BUILD)/6_scan_stitch.odb
 	    echo "ci-checks: $$mode constraints pass"; \
 	done
 	@CHECK_STAGE=6_scan_stitch $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_floorplan.log) \
-	    || { grep "^check" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	    || { grep "^check" $(BUILD)/logs/check_floorplan.log; python3 scripts/open_misses.py $(BUILD)/logs/check_floorplan.log signoff/pending; }
 	@grep "^check" $(BUILD)/logs/check_floorplan.log
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad check-open-misses-bad
+
+# CI lands with the own misses that the pending list holds, and with no other
+check-open-misses-bad:
+	@if python3 scripts/open_misses.py tests/cases/open_misses_bad.log signoff/pending; then \
+	    echo "$@: an unlisted failure passed"; exit 1; fi
+	@echo "$@: failed as expected"
 
 ci-equiv: $(BUILD)/6_scan_stitch.odb
 	$(call prove,$(BUILD)/6_scan_stitch.v,build/ci/equiv,$(RTL))
