@@ -33,9 +33,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The scan enable tree is freed for this repair alone, because its nets
     # can be routed round crowded channels as well. The margins leave room
     # for the new wires, which are routed only after the repair.
+    # test_mode is freed as well: held at 0 it is a constant, whose net the
+    # repair skips, and sign-off found its reset bypass selects at 1.513 ns.
     global_route -start_incremental
     keep_scan_enable_tree 0
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 [get_ports test_mode]
     keep_scan_enable_tree 1
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
