@@ -34,10 +34,10 @@ it. Bench runs are named by their ``+test`` argument.
      - high
      - A channel of about 30 um between the west column and the core edge,
        which also holds capture.
-     - Floorplan check in CI; the trial revision routes with no router, DRC
-       or LVS violation (runs r19 and r25). The frozen outline does not
-       route, for reasons other than the west channel
-       (``runs/011-frozen-outline.rst``)
+     - Floorplan check in CI; both revisions route with no router, DRC or
+       LVS violation (runs r57 and r58). The frozen outline does not route,
+       for reasons other than the west channel
+       (``runs/014-structural-attempts.rst``)
    * - 4. The compute units do not fit the east region, above all in the
        narrow revision.
      - high

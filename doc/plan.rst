@@ -328,8 +328,9 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``bd014db``, and with it the outline of both
-revisions. The outline follows from the cell area measured on the routed trial
-layout of run r19, because no layout of the frozen outline itself routes.
+revisions. The outline follows from the cell area measured on the routed
+layout of run r19 in a larger outline, because no layout of the frozen
+outline itself routes.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +396,9 @@ The run record "Register file tables: word gates and the coefficient unit"
 gives the layout figures of both changes.
 
 The RTL is frozen again at commit ``1576a51``, the last of these changes, and
-both revisions take its netlist. On the routed base layout (run r52) its cells
-take 529,980 um2 without taps, fill or decap. In the frozen outline, whose
-free area is 1.368 mm2, they would fill 38.7%, or 40.3% with taps at 1.6%, so
-the frozen outline still fits the cells at the specification's 40%. It fails
-on routing, not on area. In the outline that both revisions route in, the
-base measures 30.6% and the narrow revision 35.0%.
+both revisions take its netlist. On the routed base layout (run r57) its cells
+take 539,007 um2 without taps, fill or decap. In the frozen outline, whose
+free area is 1.368 mm2, they would fill 39.4%, or 41.0% with taps at 1.6%,
+about the specification's 40%, so the frozen outline fails on routing rather
+than on area. In the outline that both revisions route in, the base measures
+31.1% and the narrow revision 35.4%.

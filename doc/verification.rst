@@ -162,13 +162,13 @@ latency was 11,079 cycles with six lanes (limit 12,500). Every run also
 passes in the four-state simulator.
 
 The logic and gate-level checks (size, structure, crossings, equivalence,
-gate-level runs and the RTL comparison) pass on the routed netlist of the
-trial revision, in the whole sign-off runs r19 and r25 on the RTL at
-``bd014db``, and on the congested route of the base revision (r23):
-coverage was 99.3% of lines and 97.4% of branches, and 90% of the mutants
-were killed. The equivalence check proves all but 554 of its 25,898 compare
-points and covers those, the AHB read data among them, with 20,000 random
-cycles, and compares with ``scan_en`` held at 0.
+gate-level runs and the RTL comparison) pass on the routed netlists of both
+revisions in their whole sign-off runs on the RTL at ``1576a51`` (r52 to
+r58): coverage was 99.3% of lines and 97.4% of branches, and 28 of 30 mutants
+and 18 of 20 control mutants were killed. The equivalence check proves all
+but 554 of its 25,757 compare points and covers those, the AHB read data
+among them, with 20,000 random cycles, and compares with ``scan_en`` held at
+0. Earlier runs on the RTL at ``bd014db`` (r19, r23, r25) gave the same.
 
 The tests for the five survivors of those runs were measured with
 ``--only lock,design,bench,coverage,mutants`` on the RTL at ``34d8cd7``,
@@ -196,8 +196,16 @@ mutant figures did not move, and the same five mutants survive:
 
 The ``reset_fabric`` run also passes in the four-state simulator, and on the
 synthesis netlist from three random starts and from all ones. The sign-off
-gate-level runs on the final netlist have not been repeated since the
-first-cycle STATUS check was added.
+gate-level runs on the final netlists of both revisions pass with the
+first-cycle STATUS check (r57, r58).
+
+On the RTL at ``1576a51`` the sign-off command catches 28 of 30 mutants and
+18 of 20 control mutants. Four survive: ``u_fabric_bridge.u_active_sync.q``
+without reset, ``test_mode`` stuck at 1 in the fabric reset source,
+``u_lag_array.u_peak.lag`` without reset and ``~block_ack`` stuck at 1. The
+mutant of a clock gate's test enable stuck at 1 is no longer drawn, and the
+fit gate's held enable is caught by ``check-clock-gates`` outside the
+sign-off command.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -50,3 +50,10 @@ r48,base,1576a51,10_global_route (2565.7 x 1710.1 core; failed over the budget),
 r49,base,1576a51,11_detail_route (2584.3 x 1722.8 core; diverged and stopped),,,,34691,98483,40009,,014-structural-attempts.rst
 r50,base,1576a51,14_finish (2565.7 x 1710.1 core; strip held to 10% in the base),0.000,0.000,0.134,18808,0,40009,,014-structural-attempts.rst
 r51,narrow,1576a51,14_finish (ECO of r50),,,,26194,0,40009,,014-structural-attempts.rst
+r52,base,1576a51,sign-off (first whole run; flow at 1cf9635; hclk port skew 0.646 ns and one npc.2 marker),0.608,0.000,0.116,18808,1,40009,30.6,015-closure.rst
+r53,narrow,1576a51,sign-off (first whole run; ECO of r52; frozen logic 7802 changes),0.335,0.000,0.128,26194,0,40009,,015-closure.rst
+r54,base,1576a51,sign-off (make signoff from a clean clone at 811a02f; SIGNOFF OPEN with the die area; own scan balance failed),0.881,0.000,0.096,,0,40009,30.9,015-closure.rst
+r55,narrow,1576a51,sign-off (clean clone at 811a02f; SIGNOFF FAIL on a pending key that missed the die height item; frozen logic open),,,,,0,40009,35.4,015-closure.rst
+r56,base,1576a51,sign-off (clean clone at 395eb35; SIGNOFF FAIL on slew at five test_mode selects 1.513 ns; stopped),,,,,0,40009,,015-closure.rst
+r57,base,1576a51,sign-off (make signoff from a clean clone at 9402c38; SIGNOFF OPEN with the die area),0.346,0.000,0.134,16746,0,40009,31.1,015-closure.rst
+r58,narrow,1576a51,sign-off (ECO of r57; clean clone at 9402c38; SIGNOFF OPEN with the die area and height and the frozen logic),0.261,0.000,0.122,20581,0,40009,35.4,015-closure.rst
