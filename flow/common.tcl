@@ -212,14 +212,39 @@ proc scan_flop_domains {} {
 
 # Synchronizer first stages
 # A chain must not end on the first stage of a synchronizer, whose output may
-# then feed nothing but the second stage. A first stage takes its data from a
-# flop of the other clock, or is named so in the synchronizer wrappers.
+# then feed nothing but the second stage. A first stage is named so in the
+# synchronizer wrappers, or takes its data from a flop of the other clock and
+# feeds one flop of its own clock and nothing else. Held words that cross
+# under a handshake, such as the block results, take foreign data too but
+# feed the read multiplexer, so they are no first stages.
 proc synchronizer_first_stages {domain_of} {
     set found [dict create]
     dict for {inst clock} $domain_of {
+        if {[string match $::sync_first_stage_pattern [string map {\\ {}} [$inst getName]]]} {
+            dict set found $inst 1
+            continue
+        }
         set source [driving_flop [$inst findITerm D]]
-        set crossing [expr {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock}]
-        if {$crossing || [string match $::sync_first_stage_pattern [string map {\\ {}} [$inst getName]]]} {
+        if {$source eq "" || ![dict exists $domain_of $source] || [dict get $domain_of $source] eq $clock} continue
+        set out [[$inst findITerm Q] getNet]
+        if {$out eq "NULL"} continue
+        # The chain's own wiring (the next flop's scan input, a scan output)
+        # is no functional load
+        set loads {}
+        foreach entry [loads_past_repeaters $out] {
+            set load [lindex $entry 0]
+            if {[$load getTypeName] eq "dbBTerm"} {
+                if {[string match scan_out* [$load getName]]} continue
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            lappend loads $entry
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0 0]
+        if {[$load getTypeName] ne "dbITerm" || [[$load getMTerm] getName] ne "D"} continue
+        set next [$load getInst]
+        if {[dict exists $domain_of $next] && [dict get $domain_of $next] eq $clock} {
             dict set found $inst 1
         }
     }
