@@ -37,7 +37,7 @@ check-narrow-bad:
 	@if $(call narrow_check,$(FINAL_STAGE),tests/cases/narrow_bad_eco.tcl,$(NARROW_BUILD)/logs/check_narrow_bad.log); then \
 	    echo "$@: the check passed a bad layout"; exit 1; fi
 	@grep "^check" $(NARROW_BUILD)/logs/check_narrow_bad.log
-	@for name in outline free_area utilization pins_kept east_pins; do \
+	@for name in outline free_area base_scaled pins_kept east_pins; do \
 	    grep -q "^check $$name .*FAIL" $(NARROW_BUILD)/logs/check_narrow_bad.log \
 	        || { echo "$@: $$name did not fail"; exit 1; }; \
 	done

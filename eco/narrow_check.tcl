@@ -98,13 +98,14 @@ verdict free_area [expr {abs($ratio - $wanted) <= $tolerance}] \
         $ratio $wanted $utilization_base $utilization_narrow]
 
 # Utilization against the base's
-# The base's measured utilization is scaled by the free area ratio, and the
-# floorplan check's tolerance of three points applies.
+# The narrow revision holds the base's cells in the smaller free area, so its
+# utilization is the base's over the free area ratio, within the floorplan
+# check's three points. The target itself is the floorplan check's.
 set base_utilization [expr {100.0 * [dict get $base cells] / [dict get $base free]}]
 set utilization [expr {100.0 * [dict get $narrow cells] / [dict get $narrow free]}]
 set expected [expr {$base_utilization / $wanted}]
-verdict utilization [expr {abs($utilization - $expected) <= 3.0}] \
-    [format "%.1f%%, base %.1f%% scaled to %.1f%%, target %.0f%%" $utilization $base_utilization $expected $utilization_narrow]
+verdict base_scaled [expr {abs($utilization - $expected) <= 3.0}] \
+    [format "utilization %.1f%% against the base's %.1f%% over the free area ratio, %.1f%%" $utilization $base_utilization $expected]
 
 # North, south and west pins as in the base
 set base_pins [dict get $base pins]
