@@ -259,8 +259,10 @@ signoff:
 
 # Only SIGNOFF PASS counts: an open verdict, whose misses are all on the
 # pending list, still fails the target. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
+# run's figures to runs/signoff.csv. Each run starts from an empty folder,
+# because the command refuses one that a stopped run has left files in.
 signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+	@rm -rf $(SIGNOFF_OUT) $(SIGNOFF_OUT).log
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "signoff-revision: $(REVISION) is not signed off"; exit 1; }
