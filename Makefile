@@ -27,7 +27,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
-.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-open-misses-bad own-checks \
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-open-misses-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
@@ -227,7 +227,16 @@ ci-checks: $(BUILD)/6_scan_stitch.odb
 	@CHECK_STAGE=6_scan_stitch $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_floorplan.log) \
 	    || { grep "^check" $(BUILD)/logs/check_floorplan.log; python3 scripts/open_misses.py $(BUILD)/logs/check_floorplan.log signoff/pending; }
 	@grep "^check" $(BUILD)/logs/check_floorplan.log
-	$(MAKE) check-floorplan-bad check-open-misses-bad
+	$(MAKE) check-floorplan-bad check-scan-chains-bad check-open-misses-bad
+
+# The chain check must fail where a chain ends on a synchronizer first stage
+check-scan-chains-bad: $(BUILD)/6_scan_stitch.odb
+	@if CHECK_STAGE=6_scan_stitch CHECK_EDIT=tests/checks/chain_end_first_stage.tcl \
+	    $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_scan_chains_bad.log); then \
+	    echo "$@: the check passed a bad chain"; exit 1; fi
+	@grep "^check scan_chain_0 .*FAIL.*ends on the synchronizer first stage u_bad_sync.stage1" \
+	    $(BUILD)/logs/check_scan_chains_bad.log || { echo "$@: chain 0 did not fail"; exit 1; }
+	@echo "$@: failed as expected"
 
 # CI lands with the own misses that the pending list holds, and with no other
 check-open-misses-bad:
