@@ -27,7 +27,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
-.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-open-misses-bad own-checks \
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-open-misses-bad extraction-gap extraction-gap-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
@@ -289,6 +289,24 @@ own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	exit $$status
 
 
+# Setup slack under the flow's extraction against sign-off's, on the final
+# layout of one revision after its sign-off run
+GAP_DIR = $(BUILD)/extraction_gap
+GAP_SIGNOFF_SLACKS = $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv
+extraction-gap: $(BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(GAP_DIR)
+	@STAGE=$(FINAL_STAGE) GAP_DIR=$(GAP_DIR) SIGNOFF_SLACKS=$(GAP_SIGNOFF_SLACKS) \
+	    SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    $(call route,flow/extraction_gap.tcl,$(GAP_DIR)/gap.log)
+	@python3 scripts/extraction_gap.py --flow $(GAP_DIR)/flow.tsv --signoff-spef $(GAP_DIR)/signoff_spef.tsv \
+	    --signoff $(GAP_SIGNOFF_SLACKS) | tee $(GAP_DIR)/gap.txt
+
+# The comparison must fail where an endpoint has no flow slack
+extraction-gap-bad:
+	@$(call expect_failure,python3 scripts/extraction_gap.py --flow tests/checks/extraction_gap_missing.tsv \
+	    --signoff-spef tests/checks/extraction_gap_missing.tsv --signoff tests/checks/extraction_gap_signoff.tsv,\
+	    build/checks/extraction_gap_bad.log,is missing)
+
 # Timing groups alone, between layouts, in a folder of the build's own
 signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --only slack,electrical,clocks --out $(BUILD)/so_timing
@@ -300,7 +318,7 @@ test:
 	signoff run signoff/mnav.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	$(MAKE) ci
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
-	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad
+	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad
 
 versions:
 	@$(TOOL_VERSIONS)
