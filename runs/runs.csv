@@ -57,3 +57,10 @@ r55,narrow,1576a51,sign-off (clean clone at 811a02f; SIGNOFF FAIL on a pending k
 r56,base,1576a51,sign-off (clean clone at 395eb35; SIGNOFF FAIL on slew at five test_mode selects 1.513 ns; stopped),,,,,0,40009,,015-closure.rst
 r57,base,1576a51,sign-off (make signoff from a clean clone at 9402c38; SIGNOFF OPEN with the die area),0.346,0.000,0.134,16746,0,40009,31.1,015-closure.rst
 r58,narrow,1576a51,sign-off (ECO of r57; clean clone at 9402c38; SIGNOFF OPEN with the die area and height and the frozen logic),0.261,0.000,0.122,20581,0,40009,35.4,015-closure.rst
+r59,base,1576a51,10_global_route (frozen outline; flow at 660fbf6; strip held to 10% in the base; narrow overflow 76085),,,,64143,,40009,,016-frozen-outline-budget.rst
+r60,base,1576a51,11_detail_route probe (frozen outline; strip cap off; 12 rounds),,,,43803,1670,40009,,016-frozen-outline-budget.rst
+r61,base,1576a51,10_global_route (frozen outline; (d) column gaps 20 um; narrow overflow 71750),,,,52377,,40009,,016-frozen-outline-budget.rst
+r62,base,1576a51,11_detail_route probe (frozen outline; (e) top macro row upright; narrow overflow 71279),,,,40456,1467,40009,,016-frozen-outline-budget.rst
+r63,base,1576a51,10_global_route (frozen outline; (e) and AHB pins spread; narrow overflow 77934),,,,44964,,40009,,016-frozen-outline-budget.rst
+r64,base,1576a51,11_detail_route probe (frozen outline; (f) pin access keep-outs),,,,39445,3530,40009,,016-frozen-outline-budget.rst
+r65,base,1576a51,11_detail_route (frozen outline; r62 routed in full; router stopped),,,,40456,1208,40009,,016-frozen-outline-budget.rst
