@@ -129,6 +129,29 @@ proc srams {} {
     return $found
 }
 
+# Open region: the widest span between the macro columns or east of them,
+# as {left right} in microns
+proc open_region {} {
+    set core_ux [microns [[[ord::get_db_block] getCoreArea] xMax]]
+    set columns {}
+    foreach inst [srams] {
+        set box [$inst getBBox]
+        lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+    set columns [lsort -unique -real -index 0 $columns]
+    set open_lx 0
+    set open_ux 0
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+        set left [lindex $columns $index 1]
+        set right [expr {$index + 1 < [llength $columns] ? [lindex $columns [expr {$index + 1}] 0] : $core_ux}]
+        if {$right - $left > $open_ux - $open_lx} {
+            set open_lx $left
+            set open_ux $right
+        }
+    }
+    list $open_lx $open_ux
+}
+
 # Remove a net that only a tie cell still drives, and the tie cell
 proc remove_dead_ties {net} {
     if {[$net getBTermCount] > 0} return

@@ -10,8 +10,7 @@ set_dont_use $dont_use
 # cells.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Find the open region, the widest span between the macro columns or east
-# of them
+# Find the macro columns, the macro field and the open region
 set core [$block getCoreArea]
 set columns {}
 set field_ly Inf
@@ -25,17 +24,7 @@ foreach inst [srams] {
     set field_uy [expr {max($field_uy, [microns [$box yMax]])}]
 }
 set columns [lsort -unique -real -index 0 $columns]
-set edges [concat [lmap column $columns { lindex $column 1 }] [microns [$core xMax]]]
-set open_lx 0
-set open_ux 0
-for {set index 0} {$index < [llength $columns]} {incr index} {
-    set left [lindex $edges $index]
-    set right [expr {$index + 1 < [llength $columns] ? [lindex $columns [expr {$index + 1}] 0] : [microns [$core xMax]]}]
-    if {$right - $left > $open_ux - $open_lx} {
-        set open_lx $left
-        set open_ux $right
-    }
-}
+lassign [open_region] open_lx open_ux
 puts [format "global_place: open region from x %.2f to %.2f um" $open_lx $open_ux]
 
 # Cap the density of the horizontal channels during global placement only.
