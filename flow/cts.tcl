@@ -20,34 +20,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $unit_gates] unit clock gates"
 
-# Move the unit gates beside their clock pin
-# They sit in a block of rows just inside the core from the pin, so that the
-# trunk up to them is short and only it runs while the units rest. The gates
-# of hclk go beside the hclk pin on the north edge.
-proc place_gates_at_pin {gates port} {
-    set block [ord::get_db_block]
-    set pin_box [[$block findBTerm $port] getBBox]
-    set core [$block getCoreArea]
-    set gate_width [[[lindex $gates 0] getMaster] getWidth]
-    set gate_height [[[lindex $gates 0] getMaster] getHeight]
-    set columns $::unit_gate_columns
-    set rows [expr {int(ceil(double([llength $gates]) / $columns))}]
-    if {[$pin_box xMin] <= [$core xMin]} {
-        set first_x [$core xMin]
-        set first_y [expr {[$pin_box yMin] - ($rows * $gate_height) / 2}]
-    } else {
-        set first_x [expr {[$pin_box xMin] - ($columns * $gate_width) / 2}]
-        set first_y [expr {[$core yMax] - $rows * $gate_height}]
+# Place instances in a block of rows from its lower left corner, in name
+# order, and return the block's right edge
+proc place_block {insts x y columns} {
+    set width 0
+    foreach inst $insts {
+        set width [expr {max($width, [[$inst getMaster] getWidth])}]
     }
+    set height [[[lindex $insts 0] getMaster] getHeight]
     set index 0
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-        $inst setLocation [expr {$first_x + ($index % $columns) * $gate_width}] \
-            [expr {$first_y + ($index / $columns) * $gate_height}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+        $inst setLocation [expr {$x + ($index % $columns) * $width}] [expr {$y + ($index / $columns) * $height}]
         $inst setPlacementStatus PLACED
         incr index
     }
-    puts [format "cts: %d unit gates placed from (%.2f, %.2f) um beside the %s pin" \
-        [llength $gates] [microns $first_x] [microns $first_y] $port]
+    expr {$x + $columns * $width}
+}
+
+proc block_height {insts columns} {
+    expr {int(ceil(double([llength $insts]) / $columns)) * [[[lindex $insts 0] getMaster] getHeight]}
 }
 
 # Sort the gates by the port that clocks them
@@ -60,11 +51,49 @@ foreach inst $unit_gates {
     }
     lappend gates_of($port) $inst
 }
-foreach port {clk hclk} {
-    if {[llength $gates_of($port)] > 0} {
-        place_gates_at_pin $gates_of($port) $port
+
+# Move the hclk gates beside their pin
+# They sit in a block of rows just inside the core from the pin on the north
+# edge, so that the trunk up to them is short and only it runs while the
+# units rest.
+set core [$block getCoreArea]
+if {[llength $gates_of(hclk)] > 0} {
+    set pin_box [[$block findBTerm hclk] getBBox]
+    set gate_width [[[lindex $gates_of(hclk) 0] getMaster] getWidth]
+    set x [expr {[$pin_box xMin] - ($unit_gate_columns * $gate_width) / 2}]
+    set y [expr {[$core yMax] - [block_height $gates_of(hclk) $unit_gate_columns]}]
+    place_block $gates_of(hclk) $x $y $unit_gate_columns
+    puts [format "cts: %d unit gates placed from (%.2f, %.2f) um beside the hclk pin" \
+        [llength $gates_of(hclk)] [microns $x] [microns $y]]
+}
+
+# Gather the clk trunk's sinks at a hub
+# The unit gates and the registers that no gate covers stand in one block
+# where the inner channel nearest the core's middle opens into the open
+# region. The builder pads every trunk sink up to the read network's gated
+# branch, which spans the core. With the gates at the pin and the registers
+# in the open region it padded nearly each sink on its own, and the trunk's
+# idle power doubled or halved with the placement. Gathered, they share most
+# of the padding.
+set ungated {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+        lappend ungated [$iterm getInst]
     }
 }
+set row_bottoms [lsort -unique -integer [lmap inst [srams] { expr {[[$inst getBBox] yMin]} }]]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set hub_y 0
+for {set index 1} {$index < [llength $row_bottoms]} {incr index} {
+    set channel [expr {([lindex $row_bottoms [expr {$index - 1}]] + [dbu $sram_height] + [lindex $row_bottoms $index]) / 2}]
+    if {abs($channel - $middle) < abs($hub_y - $middle)} { set hub_y $channel }
+}
+set hub_x [dbu [expr {[lindex [open_region] 0] + $macro_halo}]]
+set x [place_block $gates_of(clk) $hub_x [expr {$hub_y - [block_height $gates_of(clk) $unit_gate_columns] / 2}] \
+    $unit_gate_columns]
+place_block $ungated $x [expr {$hub_y - [block_height $ungated $hub_register_columns] / 2}] $hub_register_columns
+puts [format "cts: %d unit gates and %d ungated registers placed at the clk hub (%.2f, %.2f) um" \
+    [llength $gates_of(clk)] [llength $ungated] [microns $hub_x] [microns $hub_y]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
@@ -126,7 +155,7 @@ clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_sl
 report_cts
 
 # Repair the scan enable tree for the moved gates
-# The unit gates now stand at the clock pins, far from the scan enable
+# The unit gates now stand at the hubs, far from the scan enable
 # buffers that served them, and a held tree left their test enable nets with
 # 4.9 ns of slew at the slow corner. The tree is freed for one repair and
 # held again.

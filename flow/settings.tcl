@@ -164,6 +164,7 @@ set place_setup_margin 0.0
 # sdlclkp named u_cell inside its wrapper.
 set unit_gate_pattern {u_*.u_cell}
 set unit_gate_columns 3
+set hub_register_columns 4
 set inner_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.25
