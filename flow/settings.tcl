@@ -166,7 +166,10 @@ set unit_gate_pattern {u_*.u_cell}
 set unit_gate_columns 3
 set hub_register_columns 4
 set inner_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The builder pads the clk trunk, which runs in every cycle, up to the read
+# network's branch. Padding with clkbuf_2 takes a fifth to a quarter off the
+# trunk's idle power against clkbuf_4.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.25
 # Sign-off holds register clock pins to 150 ps at the typical corner, and the
 # tree is built at the slow corner, whose edges are slower. At 0.2 ns the
