@@ -197,9 +197,16 @@ gate of its own, enabled by a capture write to that macro or a fine read from
 it. The control registers that stay busy outside a unit's passes have gates
 of their own too: the sequencer, the tags of the lag array and of the fine
 path, the held result words of the bridge and the register file's bus
-registers. The clock tree step places every such gate beside its clock pin
-and keeps it there, because the tree builder would otherwise move each gate
-to its registers and stretch the trunk across the core.
+registers. The clock tree step places the ``hclk`` gates beside their clock
+pin and gathers the ``clk`` gates with the 38 ``clk`` registers that no gate
+covers in one hub, at the open region's west edge where the inner channel
+nearest the core's middle opens into it, and keeps them there. The tree
+builder would otherwise move each gate to its registers and stretch the trunk
+across the core. It pads every trunk sink up to the read network's gated
+branches, which span the core, so sinks that stand apart are padded apart. At
+the hub they share the padding, and the trunk that runs in idle took 0.47 to
+0.51 mW on two placements that had given 0.90 and 1.73 mW with the gates at
+the pin (runs/017, r57 and r66 to r68).
 
 The two tables, the coefficients in ``coefficient_table`` and the block
 results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
@@ -235,8 +242,11 @@ Every flip-flop is replaced after the floorplan by its scan twin and stitched
 by location after global placement into eight chains. Each chain stays in one
 clock domain, so no lockup latch is needed, and the chains are shared between
 the domains in proportion to their flip-flops. No chain ends on the first stage
-of a synchronizer. The scan ports stand in the RTL, with outputs tied low, and
-are declared as inserted to the sign-off tool.
+of a synchronizer: a stage1 flop of the synchronizer wrappers, or a flop that
+takes its data from the other clock and feeds one flop of its own clock and
+nothing else. The block-result words cross under their handshake and feed the
+read multiplexer, so they are no first stages. The scan ports stand in the
+RTL, with outputs tied low, and are declared as inserted to the sign-off tool.
 
 Floorplan
 ---------

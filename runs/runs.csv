@@ -64,3 +64,6 @@ r62,base,1576a51,11_detail_route probe (frozen outline; (e) top macro row uprigh
 r63,base,1576a51,10_global_route (frozen outline; (e) and AHB pins spread; narrow overflow 77934),,,,44964,,40009,,016-frozen-outline-budget.rst
 r64,base,1576a51,11_detail_route probe (frozen outline; (f) pin access keep-outs),,,,39445,3530,40009,,016-frozen-outline-budget.rst
 r65,base,1576a51,11_detail_route (frozen outline; r62 routed in full; router stopped),,,,40456,1208,40009,,016-frozen-outline-budget.rst
+r66,base,1576a51,14_finish (flow at 4fd5393; unit gates at the clk pin; idle 17.5% with sign-off parasitics),0.000,0.000,0.102,17730,0,40009,,017-idle-trunk.rst
+r67,base,1576a51,14_finish (r66 with the clk hub and clkbuf_2; idle 14.9%),-0.018,-0.033,0.127,21612,0,40009,,017-idle-trunk.rst
+r68,base,1576a51,14_finish (r57's placement with the clk hub and clkbuf_2; idle 15.4%),0.000,0.000,0.093,19605,0,40009,,017-idle-trunk.rst
