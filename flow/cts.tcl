@@ -147,7 +147,7 @@ report_stage_timing 9_cts_before
 report_clock_skew -digits 3
 
 # Repair setup at the slow corner and hold at the fast one
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 puts "cts: setup repaired"
 repair_timing -hold -hold_margin $cts_hold_margin
 puts "cts: hold repaired"

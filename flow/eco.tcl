@@ -41,7 +41,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     set_case_analysis 0 [get_ports test_mode]
     keep_scan_enable_tree 1
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Legalize the new and resized cells alone

@@ -53,7 +53,7 @@ report_stage_timing 10_global_route_before
 # touch are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $grt_hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

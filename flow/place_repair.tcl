@@ -13,7 +13,7 @@ repair_design
 puts "place_repair: design rules repaired"
 
 # Repair setup at the slow corner
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $place_setup_margin {*}$setup_repair_options
 puts "place_repair: setup repaired"
 
 # Legalize the new and resized cells

@@ -225,3 +225,8 @@ set narrow_core_width [expr {$core_width - $narrow_strip}]
 if {$revision eq "narrow"} {
     set core_width $narrow_core_width
 }
+
+# Setup repair in the narrow revision sizes and buffers only, because
+# sign-off holds its logic to the base's. Without pin swaps the router's
+# setup repair also rebuilds no cones of logic.
+set setup_repair_options [expr {$revision eq "narrow" ? {-skip_pin_swap} : {}}]
