@@ -8,10 +8,19 @@ ECO_BASE_DB := $(BUILD_ROOT)/$(ECO_BASE_STAGE).odb
 NARROW_BUILD := $(BUILD_ROOT)/narrow
 export ECO_BASE_DB
 
-.PHONY: equiv-narrow check-narrow check-narrow-bad base-checksums check-base-rebuild check-base-rebuild-bad
+.PHONY: equiv-narrow check-narrow check-narrow-bad narrow-chains-bad base-checksums check-base-rebuild check-base-rebuild-bad
 
 ifeq ($(REVISION),narrow)
 2_floorplan_input += $(ECO_BASE_DB)
+
+# The narrow revision is placed from the base's places, and its chains are
+# checked against the base's. Its floorplan writes both beside its database.
+BASE_PLACES := $(BUILD)/base_places.txt
+5_global_place_script := eco/narrow_place.tcl
+5_global_place_input += $(BASE_PLACES)
+6_scan_stitch_script := eco/narrow_chains.tcl
+6_scan_stitch_input += $(BASE_PLACES)
+$(BASE_PLACES): $(BUILD)/2_floorplan.odb ;
 
 # Lay out the base first where its database is missing
 $(ECO_BASE_DB):
@@ -41,6 +50,20 @@ check-narrow-bad:
 	    grep -q "^check $$name .*FAIL" $(NARROW_BUILD)/logs/check_narrow_bad.log \
 	        || { echo "$@: $$name did not fail"; exit 1; }; \
 	done
+	@echo "$@: failed as expected"
+
+# The narrow chain check must refuse base chains that leave out a flop
+# The last flop of chain 0 is taken off a copy of the base's chains.
+CHAINS_BAD := build/checks/narrow_chains_bad
+
+narrow-chains-bad: $(NARROW_BUILD)/5_global_place.odb
+	@mkdir -p $(CHAINS_BAD)
+	@cp $(NARROW_BUILD)/5_global_place.odb $(CHAINS_BAD)/
+	@sed '/^chain 0 /s/ [^ ]*$$//' $(NARROW_BUILD)/base_places.txt > $(CHAINS_BAD)/base_places.txt
+	@if BUILD_DIR=$(CHAINS_BAD) $(call route,eco/narrow_chains.tcl,$(CHAINS_BAD)/chains.log); then \
+	    echo "$@: the check took chains that leave out a flop"; exit 1; fi
+	@grep "narrow_chains: the base's chains hold" $(CHAINS_BAD)/chains.log \
+	    || { echo "$@: the check failed, but not on the missing flop"; exit 1; }
 	@echo "$@: failed as expected"
 
 # Checksums of the signed-off base, and a rebuilt base against them

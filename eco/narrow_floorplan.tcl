@@ -64,6 +64,56 @@ foreach bterm [$base getBTerms] {
 }
 puts "eco: [llength $macros] macros, [llength $blockages] blockages and [llength $pins] signal pins read"
 
+# Places of the base's standard cells
+# Taps and fill are left out, since the narrow revision makes its own.
+set cell_places {}
+foreach inst [$base getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    lappend cell_places [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$master getWidth]]
+}
+
+# Scan chains of the base, in shift order from scan_in to scan_out
+set chain_orders {}
+for {set chain 0} {[$base findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$base findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    set end_port ""
+    while {$net ne "NULL" && $end_port eq ""} {
+        set next_flop ""
+        foreach entry [loads_past_repeaters $net] {
+            set load [lindex $entry 0]
+            if {[$load getTypeName] eq "dbBTerm"} {
+                if {[string match scan_out* [$load getName]]} { set end_port [$load getName] }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                set next_flop [$load getInst]
+            }
+        }
+        if {$end_port ne "" || $next_flop eq ""} break
+        if {[llength $order] > [llength [$base getInsts]]} {
+            error "eco: base chain $chain loops"
+        }
+        lappend order [$next_flop getName]
+        set net [[$next_flop findITerm Q] getNet]
+    }
+    if {$end_port ne "scan_out\[$chain\]"} {
+        error "eco: base chain $chain ends at '$end_port'"
+    }
+    lappend chain_orders $order
+}
+puts "eco: [llength $cell_places] cell places and [llength $chain_orders] scan chains of\
+    [tcl::mathop::+ {*}[lmap order $chain_orders {llength $order}]] flops read"
+
+# Buffers of the base's clock trees
+set clock_buffers {}
+foreach inst [$base getInsts] {
+    if {![regexp $buffer_pattern [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_buffers [$inst getName]
+    }
+}
+
 # Size the strip
 # The free area (core less macros) shrinks by the ratio of the utilizations
 # at the base's height. The strip is rounded to whole sites.
@@ -76,14 +126,29 @@ set strip [expr {round($strip / $site_width) * $site_width}]
 puts [format "eco: strip %.2f um off the east edge, %.3f mm2 free in the base" \
     [expr {double($strip) / $units}] [expr {$free_area / $units / $units / 1e6}]]
 
-# Start again from the frozen netlist
+# Write the base's netlist
+# Sign-off holds the narrow revision's logic to the base's, and the base's
+# setup repair rebuilt cones of the frozen netlist (the remap cells), which
+# no repair of the narrow revision can repeat. The narrow revision therefore
+# starts from the base's final netlist. Taps, fill and antenna diodes are
+# left out, since the narrow flow makes its own.
+set base_netlist $build_dir/base_netlist.v
+write_verilog -remove_cells [list $tap_cell $diode_cell {*}$fill_cells] $base_netlist
+
+# Start again from the base's netlist
 # The router holds one design at a time, so the base is cleared once every
-# figure of it is read.
+# figure of it is read. The buffers of the clock trees are taken out, so that
+# the narrow flow builds its own trees. The base's other buffers stay where
+# the base has them, because with the narrow flow's own buffering a long net
+# in the north strip was routed round its congestion and missed setup by
+# 0.97 ns.
 ord::clear
 read_views
-read_verilog $synth_netlist
+read_verilog $base_netlist
 link_design $design
 set block [ord::get_db_block]
+remove_buffers [lmap name $clock_buffers { sta::find_instance $name }]
+puts "eco: base netlist of [llength [$block getInsts]] cells read, [llength $clock_buffers] clock buffers taken out"
 
 # Outline
 lassign $base_die die_lx die_ly die_ux die_uy
@@ -139,6 +204,34 @@ foreach macro $macros {
     }
     puts [format "floorplan: %s at %.2f %.2f %s" $name [microns $x] [microns $y] $orient]
 }
+
+# Write the base's places and chains for placement and stitching
+# Cells keep the base's places, and those east of the open region move in
+# with the east macros. The cells in the part of the open region that the
+# narrow revision gives up, which the base holds to a low density, go to its
+# new east side, just clear of the macros' halo. The legalizer then finds
+# them free sites.
+set open_edge [expr {$open_ux - $strip - [dbu $macro_halo]}]
+set places_file $build_dir/base_places.txt
+set channel [open $places_file w]
+set cleared 0
+foreach place $cell_places {
+    lassign $place name x y orient width
+    if {$x >= $open_ux} {
+        set x [expr {$x - $strip}]
+    } elseif {$x + $width > $open_edge} {
+        set x [expr {$core_lx + (($open_edge - $width - $core_lx) / $site_width) * $site_width}]
+        incr cleared
+    }
+    puts $channel [list place $name $x $y $orient]
+}
+set index 0
+foreach order $chain_orders {
+    puts $channel [list chain $index {*}$order]
+    incr index
+}
+close $channel
+puts "floorplan: $places_file written, $cleared cells moved out of the strip"
 
 # Copy the blockages
 foreach blockage $blockages {
