@@ -7,6 +7,15 @@ read_flow_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# Violations in a router report
+proc drc_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # A second round mends what the first round's new wires broke: a repair
 # buffer whose net is routed round a crowded channel can miss its slew limit.
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
@@ -87,6 +96,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     file mkdir [file dirname $drc_report]
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+    # Route again while violations are left
+    # One call ends after a few rounds, with the untouched wires fixed, and
+    # left shorts in the crowded corners of the narrow revision's open
+    # region. A further call goes on from the wires that the last one left.
+    for {set call 2} {$call <= $eco_route_calls && [drc_violations $drc_report] > 0} {incr call} {
+        puts "eco: round $round, [drc_violations $drc_report] violations left, routing again"
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    }
     puts "eco: round $round, [check_antennas] antenna violations left"
 }
 
