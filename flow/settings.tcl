@@ -229,5 +229,8 @@ if {$revision eq "narrow"} {
 
 # Setup repair in the narrow revision sizes and buffers only, because
 # sign-off holds its logic to the base's. Without pin swaps the router's
-# setup repair also rebuilds no cones of logic.
-set setup_repair_options [expr {$revision eq "narrow" ? {-skip_pin_swap} : {}}]
+# setup repair also rebuilds no cones of logic. It keeps the base's buffers
+# as well, because taking them out left two input ports (ahb_haddr[2],
+# echo_tdata[4]), whose only buffer in the base is a hold buffer, with no
+# buffer at all.
+set setup_repair_options [expr {$revision eq "narrow" ? {-skip_pin_swap -skip_buffer_removal} : {}}]
