@@ -215,6 +215,7 @@ set cut_resistance_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 set eco_rounds 2
+set eco_route_calls 4
 set eco_slew_margin 10
 set eco_cap_margin 10
 
@@ -229,3 +230,11 @@ set narrow_core_width [expr {$core_width - $narrow_strip}]
 if {$revision eq "narrow"} {
     set core_width $narrow_core_width
 }
+
+# Setup repair in the narrow revision sizes and buffers only, because
+# sign-off holds its logic to the base's. Without pin swaps the router's
+# setup repair also rebuilds no cones of logic. It keeps the base's buffers
+# as well, because taking them out left two input ports (ahb_haddr[2],
+# echo_tdata[4]), whose only buffer in the base is a hold buffer, with no
+# buffer at all.
+set setup_repair_options [expr {$revision eq "narrow" ? {-skip_pin_swap -skip_buffer_removal} : {}}]
