@@ -2,17 +2,17 @@ Integration notes
 =================
 
 Beitbridge-MNAV is delivered as one flat hard block, ``mnav``, in two
-revisions laid out from the same frozen netlist. The base revision fills the
-frozen outline at 40% utilization. The narrow revision gives a strip along the
-east edge to the image former and runs at 46%. Both have the same ports, the
+revisions with the same logic. The base revision was planned to fill the
+frozen outline at 40% utilization, and the narrow revision, which gives a
+strip along the east edge to the image former, at 46%. Both have the same ports, the
 same pins on the north, south and west edges, and the same east pins in the
 same order. Port behaviour and registers are described in Beitbridge-MNAV
 interface.
 
-The block is not signed off. Neither frozen outline routes, so no finished
-layout of either revision exists yet (see Status in the README). The hand-off
-views below are built from whichever finished layout is present, and every
-figure in this note that was measured on a layout names its revision and run.
+The block is not signed off. Neither frozen outline routes, so both revisions
+are laid out in an outline 11.7% larger (see Status in the README). The
+hand-off views below are built from the finished layouts, and every figure in
+this note that was measured on a layout names its revision and run.
 
 Hand-off views
 --------------
@@ -116,16 +116,21 @@ Narrow revision
 ~~~~~~~~~~~~~~~
 
 The narrow revision is built as an ECO of the base. ``make layout
-REVISION=narrow`` floorplans the frozen netlist with
-``eco/narrow_floorplan.tcl`` in place of the flow's floorplan. The script
-reads the base's routed database and takes from it the die, the core, the
-SRAM places, the blockages and every pin shape. The strip shrinks the free
+REVISION=narrow`` floorplans the base's final netlist, without its clock
+tree, taps, fill and diodes, with ``eco/narrow_floorplan.tcl`` in place of
+the flow's floorplan. The script reads the base's routed database and takes
+from it the die, the core, the SRAM places, the blockages, every pin shape,
+every cell's place and the scan chains. The strip shrinks the free
 area (core less macros) by 40/46 at the base's height, rounded to whole
 sites, and comes out of the open region between the second and third macro
 columns: the third column and the blockages east of the open region move
-west with the edge, and nothing else moves. North, south and west pins keep
-the base's shapes. East pins keep their order and y positions on the new
-edge. The later stages are the flow's own, in ``build/mnav/narrow/``.
+west with the edge, and nothing else moves. Cells take their base places,
+moved with the edge where they stand east of the open region, and the
+revision is not placed again, so its scan chains keep the base's order and
+its logic is the base's, as sign-off's frozen check requires. North, south and
+west pins keep the base's shapes. East pins keep their order and y positions
+on the new edge. The later stages are the flow's own, with setup repair held
+to sizing and buffering, in ``build/mnav/narrow/``.
 
 Pins
 ----

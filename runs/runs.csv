@@ -67,3 +67,4 @@ r65,base,1576a51,11_detail_route (frozen outline; r62 routed in full; router sto
 r66,base,1576a51,14_finish (flow at 4fd5393; unit gates at the clk pin; idle 17.5% with sign-off parasitics),0.000,0.000,0.102,17730,0,40009,,017-idle-trunk.rst
 r67,base,1576a51,14_finish (r66 with the clk hub and clkbuf_2; idle 14.9%),-0.018,-0.033,0.127,21612,0,40009,,017-idle-trunk.rst
 r68,base,1576a51,14_finish (r57's placement with the clk hub and clkbuf_2; idle 15.4%),0.000,0.000,0.093,19605,0,40009,,017-idle-trunk.rst
+r69,narrow,1576a51,14_finish (base's netlist and places on the base of 4fd5393; frozen logic 0 changes; sign-off setup +0.089 hold +0.131),0.007,0.000,0.135,21630,0,40009,35.4,018-narrow-frozen-logic.rst
