@@ -252,8 +252,9 @@ ci-early: $(BUILD)/6_scan_stitch.odb
 
 # Sign-off of the routed layout
 # Each revision is built and signed off in turn, and the project's own checks
-# run on each final layout. The rebuilt base must match the checksums of the
-# signed-off base. The target fails if any step fails, after all have run.
+# run on each final layout, with the flow's extraction measured against
+# sign-off's. The rebuilt base must match the checksums of the signed-off
+# base. The target fails if any step fails, after all have run.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION))
 signoff:
@@ -261,6 +262,7 @@ signoff:
 	for revision in base narrow; do \
 	    $(MAKE) signoff-revision REVISION=$$revision || status=1; \
 	    $(MAKE) own-checks REVISION=$$revision || status=1; \
+	    $(MAKE) extraction-gap REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) check-base-rebuild || status=1; \
 	$(MAKE) check-turnaround check-four-state || status=1; \
