@@ -95,3 +95,11 @@ Not kept: the gates and the ungated registers both at the west pin (13.9% and
 started at -2.5 ns), and the capture gates left at the pin with the rest at
 the hub (14.4% on both, with a second trunk cluster). Padding behind the
 gates, sized from a first tree, and a smaller capture subtree were not tried.
+
+On the release layouts (runs/019) the base measures 14.9% and the narrow
+revision 15.2%. Idle power is 5.320 and 5.323 mW, with the trunk at 0.493
+and 0.500 mW, but the narrow revision's full-load clock tree is 0.74 mW
+smaller (10.688 against 11.427 mW), so it misses the limit by 0.2 point. A
+skew bound of 0.4 ns in place of 0.25 ns gave the same base layout byte for
+byte: the tree builder's arrivals lie within the bound already, so the
+padding is set by the latency it balances to, not by the bound.
