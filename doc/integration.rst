@@ -282,13 +282,13 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r57)
-     - 73.42 mW
-     - 14.9% of full load (5.537 of 37.186 mW)
+   * - Base (r70)
+     - 72.15 mW
+     - 14.9% of full load (5.320 of 35.606 mW)
      - 0.024%
-   * - Narrow (r58)
-     - 73.12 mW
-     - 14.7% of full load (5.406 of 36.845 mW)
+   * - Narrow (r71)
+     - 71.64 mW
+     - 15.2% of full load (5.323 of 34.917 mW), over the limit
      - 0.024%
 
 The specification holds each rail to a static drop of 3% and idle power to

@@ -410,5 +410,9 @@ both revisions take its netlist. On the routed base layout (run r57) its cells
 take 539,007 um2 without taps, fill or decap. In the frozen outline, whose
 free area is 1.368 mm2, they would fill 39.4%, or 41.0% with taps at 1.6%,
 about the specification's 40%, so the frozen outline fails on routing rather
-than on area. In the outline that both revisions route in, the base measures
-31.1% and the narrow revision 35.4%.
+than on area. In the outline that both revisions route in, the base measured
+31.1% and the narrow revision 35.4% in release 1.0, and 30.7% and 35.0% with
+the clk hub (runs r70 and r71). The area budget of runs/016 shows where the
+frozen outline falls short: its compute units need 97% of the room that the
+open region and the north strip hold at 60% density, against at most 83% in
+the layouts that route.

@@ -164,9 +164,9 @@ passes in the four-state simulator.
 The logic and gate-level checks (size, structure, crossings, equivalence,
 gate-level runs and the RTL comparison) pass on the routed netlists of both
 revisions in their whole sign-off runs on the RTL at ``1576a51`` (r52 to
-r58): coverage was 99.3% of lines and 97.4% of branches, and 28 of 30 mutants
-and 18 of 20 control mutants were killed. The equivalence check proves all
-but 554 of its 25,757 compare points and covers those, the AHB read data
+r58, r70, r71): coverage was 99.3% of lines and 97.4% of branches, and 28 of
+30 mutants and 18 of 20 control mutants were killed. The equivalence check
+proves all but 552 (r70) of its 25,757 compare points and covers those, the AHB read data
 among them, with 20,000 random cycles, and compares with ``scan_en`` held at
 0. Earlier runs on the RTL at ``bd014db`` (r19, r23, r25) gave the same.
 

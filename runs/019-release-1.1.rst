@@ -1,0 +1,61 @@
+Release 1.1 sign-off
+====================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of
+``d53f203``, with ``build/`` linked to an empty folder, in 45 minutes: the
+base (r70) and the narrow revision (r71), each with its sign-off run, the
+project's own checks and the extraction gap, then the rebuilt base against
+its checksums, the turnaround and the four-state checks. The figures went to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (r70)
+     - Narrow (r71)
+   * - Sign-off verdict
+     - OPEN: goals (die area)
+     - OPEN: goals (die area and height)
+   * - Setup at ss_100C_1v60, hold at ff_n40C_1v95
+     - +0.051 ns, +0.121 ns
+     - +0.290 ns, +0.094 ns
+   * - Flow at 14_finish, setup and hold
+     - -0.018 ns, +0.127 ns
+     - 0.000 ns, +0.107 ns
+   * - clk port skew, clock slew at tt
+     - 0.190 ns, 120.5 ps
+     - 0.262 ns, 108.3 ps
+   * - Global route overflow, router violations
+     - 21,612, 0
+     - 22,103, 0
+   * - Power (workload), static IR drop
+     - 72.15 mW, 0.024%
+     - 71.64 mW, 0.024%
+   * - Idle power (own check)
+     - 14.9% (5.320 of 35.606 mW)
+     - 15.2% (5.323 of 34.917 mW): miss
+   * - Utilization (own check)
+     - 30.7%: miss
+     - 35.0%: miss
+   * - Frozen logic
+     -
+     - passes, no change
+   * - Extraction gap, 200 worst endpoints
+     - flow 0.243 ns worse on average, from 0.475 worse to 0.041 better
+     - flow 0.211 ns worse on average, from 0.402 worse to 0.104 better
+
+Every other own check passed on both revisions: floorplan (but
+utilization), npc spacing, scan chains and their flush through all eight
+chains at 1,004 to 1,005 and 1,120 to 1,121 flops, the four-state runs,
+``equiv-narrow`` and ``check-narrow``. The rebuilt base matched
+``eco/base_checksums.txt``, and the turnaround passed.
+
+The base's worst setup path is the capture gate's enable from
+``echo_tvalid`` (runs/017). The flow reads it at -0.018 ns and sign-off at
++0.051 ns. With sign-off's parasitics in the flow's own timer it reads
+-0.056 ns, so 0.107 ns of the gap on that path is in the timing setup, not
+in the extraction.
+
+``signoff run --release`` was not run: the goals are open on both revisions,
+and the narrow revision's idle power is a listed miss.
