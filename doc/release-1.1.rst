@@ -40,6 +40,9 @@ What changed
 - Extraction gap. ``make extraction-gap`` times every setup endpoint with the
   flow's extraction and with sign-off's parasitics, and ``make signoff`` runs
   it on both revisions.
+- Hand-off. ``make handoff`` built the views of both revisions from r70 and
+  r71 and read each back (38 checks each), and the east pin table in the
+  integration notes was generated again from their layouts, unchanged.
 - Checks. The narrow check's utilization item is now ``base_scaled`` and no
   longer prints the 46% target beside a pass, each revision's sign-off run
   starts from an empty folder, and new ``-bad`` cases cover the chain check,
@@ -69,7 +72,9 @@ Open
   it, by 108 um in width and 92 um in height.
 - Idle power of the narrow revision: 15.2% of full load against 15%. Idle
   power is 5.32 mW in both revisions, but the narrow revision's full-load
-  clock tree is 0.74 mW smaller. The base measures 14.9%.
+  clock tree is 0.74 mW smaller. The base measures 14.9%. Putting the
+  capture gates back beside the clk pin raised idle power to 5.44 mW and the
+  base to 15.1% (r72, runs/017).
 
 Known weaknesses
 ----------------

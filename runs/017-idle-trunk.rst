@@ -103,3 +103,10 @@ smaller (10.688 against 11.427 mW), so it misses the limit by 0.2 point. A
 skew bound of 0.4 ns in place of 0.25 ns gave the same base layout byte for
 byte: the tree builder's arrivals lie within the bound already, so the
 padding is set by the latency it balances to, not by the bound.
+
+The capture gate and its three row gates were also put back beside the clk
+pin, with the other gates at the hub, on the release flow (r72). The capture
+subtree then runs from the pin, and the capture gate's enable path recovered
+(sign-off setup +0.261 ns against +0.051 ns), but idle power rose to
+5.444 mW and the base to 15.1% (5.444 of 36.000 mW), so the change was not
+kept and the narrow revision was not laid out with it.

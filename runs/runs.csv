@@ -70,3 +70,4 @@ r68,base,1576a51,14_finish (r57's placement with the clk hub and clkbuf_2; idle 
 r69,narrow,1576a51,14_finish (base's netlist and places on the base of 4fd5393; frozen logic 0 changes; sign-off setup +0.089 hold +0.131),0.007,0.000,0.135,21630,0,40009,35.4,018-narrow-frozen-logic.rst
 r70,base,1576a51,sign-off (make signoff from a clean clone at d53f203; SIGNOFF OPEN with the die area; idle 14.9%),0.051,0.000,0.121,21612,0,40009,30.7,019-release-1.1.rst
 r71,narrow,1576a51,sign-off (ECO of r70; clean clone at d53f203; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 15.2%),0.290,0.000,0.094,22103,0,40009,35.0,019-release-1.1.rst
+r72,base,1576a51,14_finish (release flow with the capture gates at the clk pin; idle 15.1%; sign-off setup +0.261 hold +0.131),0.000,0.000,0.136,17150,0,40009,,017-idle-trunk.rst
