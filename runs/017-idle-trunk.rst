@@ -110,3 +110,10 @@ subtree then runs from the pin, and the capture gate's enable path recovered
 (sign-off setup +0.261 ns against +0.051 ns), but idle power rose to
 5.444 mW and the base to 15.1% (5.444 of 36.000 mW), so the change was not
 kept and the narrow revision was not laid out with it.
+
+clkbuf_1 was also offered to the tree builder (r73). The base's idle power
+came to 5.345 mW and full load to 35.443 mW, 15.1%, so it was not kept,
+though sign-off's setup slack rose to +0.890 ns. Three layouts that differ
+only in the tree (r70, r72, r73) land at 14.9% to 15.1%: the ratio sits at
+the limit, and the tree's arrangement moves idle and full load by about
+0.1 and 0.4 mW each way.

@@ -71,3 +71,4 @@ r69,narrow,1576a51,14_finish (base's netlist and places on the base of 4fd5393; 
 r70,base,1576a51,sign-off (make signoff from a clean clone at d53f203; SIGNOFF OPEN with the die area; idle 14.9%),0.051,0.000,0.121,21612,0,40009,30.7,019-release-1.1.rst
 r71,narrow,1576a51,sign-off (ECO of r70; clean clone at d53f203; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 15.2%),0.290,0.000,0.094,22103,0,40009,35.0,019-release-1.1.rst
 r72,base,1576a51,14_finish (release flow with the capture gates at the clk pin; idle 15.1%; sign-off setup +0.261 hold +0.131),0.000,0.000,0.136,17150,0,40009,,017-idle-trunk.rst
+r73,base,1576a51,14_finish (release flow with clkbuf_1 offered to the tree builder; idle 15.1%; sign-off setup +0.890 hold +0.122),0.000,0.000,0.133,21604,0,40009,,017-idle-trunk.rst
