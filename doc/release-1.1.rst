@@ -74,7 +74,7 @@ Open
   power is 5.32 mW in both revisions, but the narrow revision's full-load
   clock tree is 0.74 mW smaller. The base measures 14.9%. Putting the
   capture gates back beside the clk pin raised idle power to 5.44 mW and the
-  base to 15.1% (r72, runs/017).
+  base to 15.1% (r72), and so did clkbuf_1 in the tree (r73, runs/017).
 
 Known weaknesses
 ----------------
