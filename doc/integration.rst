@@ -54,7 +54,9 @@ on the doctored part.
    * - ``mnav_CORNER.lib``
      - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - OpenSTA with ``mnav.v``: the same ports and directions, and setup,
-       hold and clock-to-output arcs for ``clk`` and ``hclk``
+       hold and clock-to-output arcs for ``clk`` and ``hclk``. A script
+       then compares the three models: each output's clock-to-output
+       delay must grow from ff to tt and from tt to ss
    * - ``mnav_CORNER.spef``
      - Parasitics of the sign-off run at each corner
      - OpenSTA with ``mnav.v``: every net with a load annotated

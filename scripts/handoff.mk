@@ -12,7 +12,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_READS := gds abstract netlist $(addprefix liberty_,$(HANDOFF_CORNERS)) $(addprefix spef_,$(HANDOFF_CORNERS)) \
-    $(addprefix sdc_,$(HANDOFF_MODES))
+    $(addprefix sdc_,$(HANDOFF_MODES)) corners
 HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(DESIGN).gds $(SRAM_VIEWS) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
@@ -97,10 +97,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval read_spef_$(corner)_command = \
 $(foreach mode,$(HANDOFF_MODES),$(eval read_sdc_$(mode)_command = \
     $$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF)/$(DESIGN)_$(mode).sdc,$$(1))))
 
+# Clock-to-output of the timing models, from the fast corner to the slow one
+read_corners = python3 scripts/handoff_corner_order.py $(1) > $(2) 2>&1
+read_corners_command = $(call read_corners,$(foreach corner,ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60,$(HANDOFF)/$(DESIGN)_$(corner).lib),$(1))
+
 handoff-read: $(addprefix $(HANDOFF_WORK)/read_,$(addsuffix .pass,$(HANDOFF_READS)))
 
 $(HANDOFF_WORK)/read_%.pass: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl scripts/handoff_read_timing.tcl \
-    scripts/handoff_read_gds.py
+    scripts/handoff_read_gds.py scripts/handoff_corner_order.py
 	@echo "handoff read: $*"
 	@$(call read_$*_command,$(HANDOFF_WORK)/read_$*.log) || { grep -h "^handoff read\|Error\|Warning" $(HANDOFF_WORK)/read_$*.log | head -20; \
 	    echo "handoff read: $* FAIL"; exit 1; }
@@ -114,7 +118,7 @@ expect_read_failure = if $(1); then echo "$@: the read passed a bad view"; exit 
     grep -h -m 3 "$(3)" $(2); echo "$@: failed as expected"
 
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
-HANDOFF_BAD_CASES := gds abstract netlist liberty spef sdc
+HANDOFF_BAD_CASES := gds abstract netlist liberty spef sdc corners
 .PHONY: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
 
 handoff-bad: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
@@ -155,6 +159,11 @@ handoff-bad-sdc: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_BAD)
 	@sed 's/echo_tvalid/echo_valid/' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
 	@$(call expect_read_failure,$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,$(HANDOFF_BAD)/sdc.log),$(HANDOFF_BAD)/sdc.log,echo_valid.*not found)
+
+# Fast model written with the slow corner's delays
+handoff-bad-corners: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@$(call expect_read_failure,$(call read_corners,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ss_100C_1v60,$(HANDOFF)/$(DESIGN)_$(corner).lib),$(HANDOFF_BAD)/corners.log),$(HANDOFF_BAD)/corners.log,corners .*FAIL)
 
 # East pin order for the image former, written into the integration notes
 # Pins are fixed at the floorplan and no later stage moves them, so any
