@@ -197,34 +197,16 @@ gate of its own, enabled by a capture write to that macro or a fine read from
 it. The control registers that stay busy outside a unit's passes have gates
 of their own too: the sequencer, the tags of the lag array and of the fine
 path, the held result words of the bridge and the register file's bus
-registers. Placement repair places the ``hclk`` gates beside their clock pin
-and gathers the other ``clk`` gates with the ``clk`` registers that no gate
-covers in one hub, at the west end of the channel nearest the capture unit's
-registers, beside the ``clk`` pin. Only the trunk, the capture clocks and the
-write port clocks run in idle, so their wires stay short there, and the long
-branches to the compute units run only while those units work. The tree
-builder pads every trunk sink up to the read network's gated branches, which
-span the core, and at the hub the sinks share that padding. The capture gate
-is the one exception: it stands at its registers, because its enable comes
-straight from ``echo_tvalid`` and the port's budget counts from the
-registers' mean clock arrival. The hub registers take with them the only
-gate that each output drives, the reset synchronizers' test mode selects
-among them, the inverters behind those, and every cell whose loads all stand
-at the hub, the gates' own enable logic included, so that no path between
-hub cells crosses the core. The hub is placed before placement repair, which
-builds the buffer trees of the hub's outputs, the resets' among them, again
-from there, and the clock tree step keeps every gate where it stands. The
-tree builder holds its wires to 400 um between cells, because the gated
-branches from the hub cross the macro field to the compute units, and single
-long wires there routed round the macros came about 1 ns slower than it had
-estimated. After the tree is built,
-the leaf buffers of the trees that run in idle are sized down to the smallest
-clock buffer that keeps their sinks within 0.16 ns of slew at the slow
-corner. The gates' enables now cross the core to gates whose clock arrives
-early, so the flow times them with 0.2 ns more setup uncertainty than the
-SDC. The run record "Idle power: the clk hub beside the capture unit" gives
-the figures. The hub first stood in the open region (run record "Idle power:
-the clk hub").
+registers. The clock tree step places the ``hclk`` gates beside their clock
+pin and gathers the ``clk`` gates with the 38 ``clk`` registers that no gate
+covers in one hub, at the open region's west edge where the inner channel
+nearest the core's middle opens into it, and keeps them there. The tree
+builder would otherwise move each gate to its registers and stretch the trunk
+across the core. It pads every trunk sink up to the read network's gated
+branches, which span the core, so sinks that stand apart are padded apart. At
+the hub they share the padding, and the trunk that runs in idle took 0.47 to
+0.51 mW on two placements that had given 0.90 and 1.73 mW with the gates at
+the pin (runs/017, r57 and r66 to r68).
 
 The two tables, the coefficients in ``coefficient_table`` and the block
 results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
@@ -234,7 +216,7 @@ for a write to that word, so the words load without a hold multiplexer. Every
 table and word gate also opens while ``ahb_hresetn`` is asserted, and the
 words clear through their own asynchronous reset from ``ahb_hresetn``.
 ``rst_n`` reaches neither the tables nor their gates, so a core reset keeps
-the configuration and the posted results. Placement repair moves only the
+the configuration and the posted results. The clock tree step moves only the
 gates clocked straight from a clock pin and leaves the word gates beside their
 words. In idle only the two table gates see a running clock, and the padding
 that balances the word gates is put behind the table gates, not on the trunk.

@@ -47,14 +47,6 @@ proc read_flow_constraints {} {
     # The scan enable is constant in both modes, so its own paths are left
     # untimed; repair_design still builds its tree under the fanout limit.
     set_false_path -from [get_ports scan_en]
-    # Time the clock gates' enables with a margin
-    # The unit gates stand at the clk hub by the west pin, where their clock
-    # arrives about 3 ns before their registers' clock, and most enables
-    # cross the core to reach them. Routing detours took up to 0.15 ns from
-    # these paths after the repair, so the flow's uncertainty at the gates
-    # exceeds the SDC's by gate_enable_margin.
-    set_clock_uncertainty -setup [expr {$::sdc_setup_uncertainty + $::gate_enable_margin}] \
-        [get_pins $::unit_gate_pattern/CLK]
     source $::rc_script
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

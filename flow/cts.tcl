@@ -7,7 +7,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Unit clock gates
-# Placement repair put them beside their pins and at the clk hub.
+# Only gates clocked straight from a clock pin count. The register file's
+# word gates sit behind their table gate and stay beside their words, so
+# that their gated clocks stay short and the padding that balances them is
+# put behind the table gate rather than on the trunk.
 set unit_gates {}
 foreach inst [$block getInsts] {
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
@@ -16,6 +19,83 @@ foreach inst [$block getInsts] {
     lappend unit_gates $inst
 }
 puts "cts: [llength $unit_gates] unit clock gates"
+
+# Place instances in a block of rows from its lower left corner, in name
+# order, and return the block's right edge
+proc place_block {insts x y columns} {
+    set width 0
+    foreach inst $insts {
+        set width [expr {max($width, [[$inst getMaster] getWidth])}]
+    }
+    set height [[[lindex $insts 0] getMaster] getHeight]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+        $inst setLocation [expr {$x + ($index % $columns) * $width}] [expr {$y + ($index / $columns) * $height}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    expr {$x + $columns * $width}
+}
+
+proc block_height {insts columns} {
+    expr {int(ceil(double([llength $insts]) / $columns)) * [[[lindex $insts 0] getMaster] getHeight]}
+}
+
+# Sort the gates by the port that clocks them
+set gates_of(clk) {}
+set gates_of(hclk) {}
+foreach inst $unit_gates {
+    set port clk
+    foreach bterm [[[$inst findITerm CLK] getNet] getBTerms] {
+        if {[$bterm getName] eq "hclk"} { set port hclk }
+    }
+    lappend gates_of($port) $inst
+}
+
+# Move the hclk gates beside their pin
+# They sit in a block of rows just inside the core from the pin on the north
+# edge, so that the trunk up to them is short and only it runs while the
+# units rest.
+set core [$block getCoreArea]
+if {[llength $gates_of(hclk)] > 0} {
+    set pin_box [[$block findBTerm hclk] getBBox]
+    set gate_width [[[lindex $gates_of(hclk) 0] getMaster] getWidth]
+    set x [expr {[$pin_box xMin] - ($unit_gate_columns * $gate_width) / 2}]
+    set y [expr {[$core yMax] - [block_height $gates_of(hclk) $unit_gate_columns]}]
+    place_block $gates_of(hclk) $x $y $unit_gate_columns
+    puts [format "cts: %d unit gates placed from (%.2f, %.2f) um beside the hclk pin" \
+        [llength $gates_of(hclk)] [microns $x] [microns $y]]
+}
+
+# Gather the clk trunk's sinks at a hub
+# The unit gates and the registers that no gate covers stand in one block
+# where the inner channel nearest the core's middle opens into the open
+# region. The builder pads every trunk sink up to the read network's gated
+# branch, which spans the core. With the gates at the pin and the registers
+# in the open region it padded nearly each sink on its own, and the trunk's
+# idle power doubled or halved with the placement. Gathered, they share most
+# of the padding.
+set ungated {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+        lappend ungated [$iterm getInst]
+    }
+}
+set row_bottoms [lsort -unique -integer [lmap inst [srams] { expr {[[$inst getBBox] yMin]} }]]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set hub_y 0
+for {set index 1} {$index < [llength $row_bottoms]} {incr index} {
+    set channel [expr {([lindex $row_bottoms [expr {$index - 1}]] + [dbu $sram_height] + [lindex $row_bottoms $index]) / 2}]
+    if {abs($channel - $middle) < abs($hub_y - $middle)} { set hub_y $channel }
+}
+set hub_x [dbu [expr {[lindex [open_region] 0] + $macro_halo}]]
+set x [place_block $gates_of(clk) $hub_x [expr {$hub_y - [block_height $gates_of(clk) $unit_gate_columns] / 2}] \
+    $unit_gate_columns]
+place_block $ungated $x [expr {$hub_y - [block_height $ungated $hub_register_columns] / 2}] $hub_register_columns
+puts [format "cts: %d unit gates and %d ungated registers placed at the clk hub (%.2f, %.2f) um" \
+    [llength $gates_of(clk)] [llength $ungated] [microns $hub_x] [microns $hub_y]]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
 
 # Buffer the small gated clocks
 # The builder leaves a clock net of ten sinks or fewer unbuffered, which
@@ -71,84 +151,8 @@ foreach inst $unit_gates {
 # The builder spends skew on timing unless a limit bounds it, and sign-off
 # holds port registers to 300 ps of the mean arrival.
 estimate_parasitics -placement
-# Its wires are held to cts_buffer_distance between cells: the gated
-# branches from the hub to the compute units crossed the macro field on
-# single wires of up to 1.2 mm, which routing around the macros made about
-# 1 ns slower than the builder had estimated.
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \
-    -distance_between_buffers $cts_buffer_distance
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 report_cts
-
-# Size down the leaves of the trees that run in idle
-# The builder gives a leaf of eight to ten sinks a clkbuf_16, for 4/5 of the
-# sink slew limit. In the trunks and behind the capture and write port gates
-# these leaves run in every cycle and set most of idle power, so each takes
-# the smallest buffer that keeps its sinks' slew and arrival within bounds.
-estimate_parasitics -placement
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-proc behind_idle_gate {inst} {
-    set net [[$inst findITerm A] getNet]
-    while {1} {
-        if {$net eq "NULL"} { return 0 }
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} { return 0 }
-        if {[$driver getTypeName] ne "dbITerm"} { return [expr {[$driver getName] in $::clock_ports}] }
-        set up [$driver getInst]
-        set name [string map {\\ {}} [$up getName]]
-        if {[string match *sdlclkp* [[$up getMaster] getName]]} {
-            foreach pattern $::idle_clock_gates {
-                if {[string match $pattern $name]} { return 1 }
-            }
-            return 0
-        }
-        set input [$up findITerm A]
-        if {$input eq "NULL"} { return 0 }
-        set net [$input getNet]
-    }
-}
-proc leaf_loads {inst} {
-    set loads {}
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} { return {} }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { return {} }
-        lappend loads [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-    }
-    return $loads
-}
-proc load_figures {loads} {
-    set slew 0.0
-    set arrival {}
-    foreach pin $loads {
-        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-        lappend arrival [get_property $pin arrival_max_rise]
-    }
-    list $slew $arrival
-}
-set resized 0
-set leaves 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[lsearch $cts_buffers $master] < 0 || [$inst isDoNotTouch]} continue
-    set loads [leaf_loads $inst]
-    if {[llength $loads] == 0 || ![behind_idle_gate $inst]} continue
-    incr leaves
-    set cell [get_cells [string map {\\ {}} [$inst getName]]]
-    lassign [load_figures $loads] slew before
-    foreach smaller [lrange $cts_buffers 0 [expr {[lsearch $cts_buffers $master] - 1}]] {
-        replace_cell $cell $smaller
-        lassign [load_figures $loads] slew after
-        set shift 0.0
-        foreach a $after b $before { set shift [expr {max($shift, abs($a - $b))}] }
-        if {$slew <= $idle_leaf_max_slew && $shift <= $idle_leaf_max_shift} {
-            incr resized
-            break
-        }
-        replace_cell $cell $master
-    }
-}
-puts "cts: $resized of $leaves leaves of the idle trees sized down"
 
 # Repair the scan enable tree for the moved gates
 # The unit gates now stand at the hubs, far from the scan enable

@@ -20,7 +20,7 @@ proc drc_violations {report} {
 # buffer whose net is routed round a crowded channel can miss its slew limit.
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 remove_fillers
-for {set round 1} {$round <= $eco_max_rounds} {incr round} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Read sign-off's parasitics where a run left them, else extract
     if {$round == 1 && $spef_dir ne "" && [file exists $spef_dir/ss_100C_1v60.spef]} {
         read_spef -corner slow $spef_dir/ss_100C_1v60.spef
@@ -31,19 +31,6 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
         puts "eco: round $round, parasitics extracted"
     }
     report_stage_timing 13_eco_before_$round
-
-    # Go on past the planned rounds only while a pin is within the repair's
-    # margin of its slew or load limit
-    # A round's own new wires, antenna buffers among them, can be routed
-    # round a crowded channel and miss a limit that only a further round sees.
-    # The margin counts as well: a detoured net that the flow read at 1.499 ns
-    # against the limit of 1.5 ns read 2.057 ns at sign-off (r95).
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
-    set cap_room [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
-    puts [format "eco: round %d, %d pins over a slew or load limit; worst slew and load slack %.1f%% and %.1f%% of the limit" \
-        $round $electrical $slew_room $cap_room]
-    if {$round > $eco_rounds && $electrical == 0 && $slew_room >= $eco_slew_margin && $cap_room >= $eco_cap_margin} break
 
     # Note where every cell stands
     set before [dict create]

@@ -165,14 +165,6 @@ set place_setup_margin 0.0
 set unit_gate_pattern {u_*.u_cell}
 set unit_gate_columns 3
 set hub_register_columns 4
-# Setup uncertainty of the SDC's clocks, and the flow's margin over it on
-# the clock gates' enables
-set sdc_setup_uncertainty 0.35
-set gate_enable_margin 0.2
-# The clk hub goes to the channel nearest the registers behind this gate
-set hub_capture_gate u_echo_capture.u_capture_gate.u_cell
-# Gates that stand at their registers rather than at the hub
-set gates_at_registers {u_echo_capture.u_capture_gate.u_cell}
 set inner_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # The builder pads the clk trunk, which runs in every cycle, up to the read
 # network's branch. Padding with clkbuf_2 takes a fifth to a quarter off the
@@ -184,15 +176,6 @@ set cts_max_skew 0.25
 # words behind the stronger inner gates reached 168 ps at the typical corner.
 set cts_max_sink_slew 0.17
 set cts_small_clock_buffer sky130_fd_sc_hd__clkbuf_2
-# Longest wire between two cells of a clock tree, in microns
-set cts_buffer_distance 400
-# Gates whose clocks run while the units rest: the capture gates and the
-# macros' write port gates. Their subtrees and the trunks set idle power.
-set idle_clock_gates {u_echo_capture.* u_read_network.g_macro*.u_gate_port0.u_cell}
-# Leaves of those trees are sized down to this slew at the slow corner, with
-# placement parasitics, and may move their sinks' arrival by this much.
-set idle_leaf_max_slew 0.16
-set idle_leaf_max_shift 0.05
 set cts_small_clock_sinks 10
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
@@ -232,7 +215,6 @@ set cut_resistance_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 set eco_rounds 2
-set eco_max_rounds 6
 set eco_route_calls 4
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -254,6 +236,5 @@ if {$revision eq "narrow"} {
 # setup repair also rebuilds no cones of logic. It keeps the base's buffers
 # as well, because taking them out left two input ports (ahb_haddr[2],
 # echo_tdata[4]), whose only buffer in the base is a hold buffer, with no
-# buffer at all, and because the core reset's buffers that it rebuilt in
-# their place took 3.4 ns longer to the capture gate than the base's.
+# buffer at all.
 set setup_repair_options [expr {$revision eq "narrow" ? {-skip_pin_swap -skip_buffer_removal} : {}}]
