@@ -72,3 +72,29 @@ r70,base,1576a51,sign-off (make signoff from a clean clone at d53f203; SIGNOFF O
 r71,narrow,1576a51,sign-off (ECO of r70; clean clone at d53f203; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 15.2%),0.290,0.000,0.094,22103,0,40009,35.0,019-release-1.1.rst
 r72,base,1576a51,14_finish (release flow with the capture gates at the clk pin; idle 15.1%; sign-off setup +0.261 hold +0.131),0.000,0.000,0.136,17150,0,40009,,017-idle-trunk.rst
 r73,base,1576a51,14_finish (release flow with clkbuf_1 offered to the tree builder; idle 15.1%; sign-off setup +0.890 hold +0.122),0.000,0.000,0.133,21604,0,40009,,017-idle-trunk.rst
+r74,base,1576a51,14_finish (release flow with the idle trees' leaves sized down; idle 14.7%; sign-off setup +0.324 hold +0.126; one slew pin),,,,,,40009,,020-idle-hub-west.rst
+r75,narrow,1576a51,14_finish (ECO of r74; idle 15.4%; sign-off setup +0.178 hold +0.128; two slew and one load pin),,,,,,40009,,020-idle-hub-west.rst
+r76,base,1576a51,14_finish (clk hub at the west end of the capture channel moved with the clock tree; idle 13.9%; sign-off setup -0.040 hold +0.130),,,,,,40009,,020-idle-hub-west.rst
+r77,narrow,1576a51,14_finish (ECO of r76; idle 13.6%; sign-off setup -0.050 hold +0.108),,,,,,40009,,020-idle-hub-west.rst
+r78,base,1576a51,14_finish (r76 with the gate enable margin and up to six ECO rounds; idle 13.6%; sign-off setup +0.195 hold +0.115),,,,,,40009,,020-idle-hub-west.rst
+r79,narrow,1576a51,14_finish (ECO of r78; idle 13.5%; sign-off recovery -1.274 setup -0.768),,,,,,40009,,020-idle-hub-west.rst
+r80,base,1576a51,14_finish (r78 with the reset synchronizers left out of the hub; idle 14.3%; sign-off recovery -0.295 setup -0.209),,,,,,40009,,020-idle-hub-west.rst
+r81,base,1576a51,14_finish (hub placed before placement repair; idle 13.8%; sign-off setup +0.097 hold +0.106),,,,27658,0,40009,,020-idle-hub-west.rst
+r82,narrow,1576a51,14_finish (ECO of r81 free to take out buffers; idle 14.2%; sign-off recovery -0.895 setup -1.286),,,,,,40009,,020-idle-hub-west.rst
+r83,base,1576a51,14_finish (r81 with the reset synchronizers left out of the hub; idle 14.1%; sign-off setup +0.426),,,,,,40009,,020-idle-hub-west.rst
+r84,narrow,1576a51,14_finish (ECO of r83 free to take out buffers; idle 14.1%; sign-off setup -0.229; clk port skew 0.622),,,,,,40009,,020-idle-hub-west.rst
+r85,base,1576a51,global_route (hub placed before global placement; overflow 55540 over the budget; stopped),,,,55540,,40009,,020-idle-hub-west.rst
+r86,base,1576a51,14_finish (r83 with the capture gate at its registers; idle 14.2%; sign-off setup +0.506 hold +0.116),,,,,,40009,,020-idle-hub-west.rst
+r87,narrow,1576a51,14_finish (ECO of r86 free to take out buffers; idle 15.7%; sign-off setup +0.639 hold +0.133),,,,,,40009,,020-idle-hub-west.rst
+r88,base,1576a51,14_finish (r86 with the reset synchronizers and the hub registers' only loads at the hub; idle 14.2%; sign-off recovery -1.002 setup -1.249),-1.529,-11.547,0.136,24464,0,40009,,020-idle-hub-west.rst
+r89,base,1576a51,14_finish (r88 with the cells that feed only the hub at the hub; idle 13.5%; sign-off setup +0.203 hold +0.139; clk port skew 0.802),-0.008,-0.008,0.103,23366,0,40009,,020-idle-hub-west.rst
+r90,narrow,1576a51,14_finish (ECO of r89 free to take out buffers; idle 13.6%; sign-off setup +0.374 hold +0.130),0.000,0.000,0.141,26543,0,40009,,020-idle-hub-west.rst
+r91,base,1576a51,14_finish (r89 with clock tree wires held to 400 um; idle 13.5%; sign-off setup +0.514 hold +0.129),0.000,0.000,0.109,25795,0,40009,,020-idle-hub-west.rst
+r92,narrow,1576a51,14_finish (ECO of r91 free to take out buffers; idle 13.7%; sign-off recovery -0.407 setup -1.310),-1.509,-13.525,0.111,26685,0,40009,,020-idle-hub-west.rst
+r93,narrow,1576a51,14_finish (ECO of r91 keeping the base's buffers; idle 13.8%; sign-off recovery -1.315 setup -0.778),-1.318,-22.796,0.130,29675,0,40009,,020-idle-hub-west.rst
+r94,base,1576a51,global_route (r91 with the gates behind buffers and their inverters at the hub; setup -1.202 at the motion fit gate; stopped),-1.202,-5.819,0.044,25680,,40009,,020-idle-hub-west.rst
+r95,base,1576a51,14_finish (r94 with the gates' enable logic at the hub; idle 13.6%; sign-off setup +0.421 hold +0.091; one slew pin),0.000,0.000,0.110,31013,0,40009,,020-idle-hub-west.rst
+r96,narrow,1576a51,14_finish (ECO of r95; idle 13.7%; sign-off setup +0.311 hold +0.113),-0.042,-0.390,0.119,32250,0,40009,,020-idle-hub-west.rst
+r97,base,1576a51,14_finish (r95 with the ECO going on while a pin is within its margin; idle 13.6%; sign-off setup +0.421 hold +0.091),0.000,0.000,0.110,31013,0,40009,,020-idle-hub-west.rst
+r98,base,1576a51,sign-off (make signoff from a clean clone at 67a92bf; SIGNOFF OPEN with the die area; idle 13.6%; equal to r97),0.000,0.000,0.110,31013,0,40009,31.5,020-idle-hub-west.rst
+r99,narrow,1576a51,sign-off (ECO of r98; clean clone at 67a92bf; electrical fails on two slew pins and one load pin; idle 14.0%; sign-off setup +0.289 hold +0.121; stopped during DRC),0.000,0.000,0.123,32443,0,40009,,020-idle-hub-west.rst
