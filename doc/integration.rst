@@ -284,11 +284,11 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r70)
+   * - Base (r100)
      - 72.15 mW
      - 14.9% of full load (5.320 of 35.606 mW)
      - 0.024%
-   * - Narrow (r71)
+   * - Narrow (r101)
      - 71.64 mW
      - 15.2% of full load (5.323 of 34.917 mW), over the limit
      - 0.024%

@@ -1,10 +1,12 @@
 Beitbridge-MNAV 1.1
 ===================
 
-Version 1.1 is the commit that adds this note. Its layouts and figures come
-from a clean checkout of ``d53f203`` (runs r70 and r71, runs/019), with the
-RTL still frozen at ``1576a51``; the commits after ``d53f203`` change only
-documents, records and the hand-off tables. Release 1.0 stays buildable from
+Version 1.1 is the commit that last changes this note. Its layouts and
+figures come from a clean checkout of ``d53f203`` (runs r70 and r71,
+runs/019), with the RTL still frozen at ``1576a51``, and a clean checkout of
+``1c3fff1``, whose layout flow is that of ``d53f203``, gave the same figures
+(r100 and r101). The commits after ``1c3fff1`` change only documents,
+records and the hand-off tables. Release 1.0 stays buildable from
 ``19330d7`` and is described in its own note.
 
 Version 1.1 was meant to bring both revisions back into the outlines frozen
@@ -40,8 +42,10 @@ What changed
 - Extraction gap. ``make extraction-gap`` times every setup endpoint with the
   flow's extraction and with sign-off's parasitics, and ``make signoff`` runs
   it on both revisions.
-- Hand-off. ``make handoff`` built the views of both revisions from r70 and
-  r71 and read each back (38 checks each), and the east pin table in the
+- Hand-off. ``make handoff`` built the views of both revisions from r100
+  and r101 and read each back (40 checks each, among them that each arc's
+  clock-to-output delay grows from ff to tt to ss, since each corner's model
+  is written in a session of its own), and the east pin table in the
   integration notes was generated again from their layouts, unchanged.
 - Checks. The narrow check's utilization item is now ``base_scaled`` and no
   longer prints the 46% target beside a pass, each revision's sign-off run
@@ -74,7 +78,12 @@ Open
   power is 5.32 mW in both revisions, but the narrow revision's full-load
   clock tree is 0.74 mW smaller. The base measures 14.9%. Putting the
   capture gates back beside the clk pin raised idle power to 5.44 mW and the
-  base to 15.1% (r72), and so did clkbuf_1 in the tree (r73, runs/017).
+  base to 15.1% (r72), and so did clkbuf_1 in the tree (r73, runs/017). A
+  hub beside the capture unit, with the logic that feeds it, brought idle
+  power to 13.6% and 14.0%, and its base passed every sign-off check but the
+  outline goals (r98), but every layout of it missed an electrical or timing check on one revision, the last two slew
+  pins and one load pin on the narrow revision (r99, runs/020). It is not in
+  the flow; its code is in ``67a92bf``.
 
 Known weaknesses
 ----------------
@@ -87,10 +96,13 @@ Known weaknesses
   better, and the flow's timer reads the capture gate's path 0.107 ns worse
   than sign-off with the same parasitics. Output ports are not compared.
 - Idle power is padded up to the read network's gated branches, which span
-  the core. Padding behind the gates was not tried.
+  the core. Padding behind the gates was not tried. Moving the gates' hub
+  beside the capture unit took idle power under the limit but crowded the
+  channels that the hub's nets run in, and the ECO's repair nets were routed
+  round them (runs/020).
 - The narrow layout takes about 10 minutes against 3, most of it in extra
   router calls.
-- As in 1.0: equivalence rests on random simulation for 552 compare points
-  (r70) with ``scan_en`` held at 0, IR drop is static with ideal supplies, SRAM
+- As in 1.0: equivalence rests on random simulation for 550 compare points
+  (r100) with ``scan_en`` held at 0, IR drop is static with ideal supplies, SRAM
   views are typical only, DRC treats the SRAMs as black boxes, four mutants
   survive, and the turnaround meets its bound with no margin.

@@ -59,3 +59,10 @@ in the extraction.
 
 ``signoff run --release`` was not run: the goals are open on both revisions,
 and the narrow revision's idle power is a listed miss.
+
+A second clean clone, of ``1c3fff1``, whose layout flow is that of
+``d53f203``, ran the same target in 60 minutes after the attempt of runs/020
+(r100 and r101). Every figure above came out the same, ``runs/signoff.csv``
+was written unchanged, the rebuilt base matched its checksums, and the
+hand-off views of both revisions were built from it and read back, 40 checks
+each.

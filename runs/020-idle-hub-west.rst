@@ -7,7 +7,8 @@ trunk's power, but the ratio still sat at the limit.
 
 Result: not kept. The hub beside the capture unit brings idle power to 13.6%
 on the base and 13.7% to 14.0% on the narrow revision, and the clean run of
-its flow (``67a92bf``) signed off the base with setup +0.421 ns (r98). But
+its flow (``67a92bf``) passed every sign-off check of the base but the
+outline goals, with setup +0.421 ns (r98). But
 its narrow revision ended that run with two pins over the slew limit and one
 over the load limit (r99), and no flow tried here passes both revisions'
 electrical checks: r95 missed on the base, r99 on the narrow revision. The

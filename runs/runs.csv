@@ -98,3 +98,5 @@ r96,narrow,1576a51,14_finish (ECO of r95; idle 13.7%; sign-off setup +0.311 hold
 r97,base,1576a51,14_finish (r95 with the ECO going on while a pin is within its margin; idle 13.6%; sign-off setup +0.421 hold +0.091),0.000,0.000,0.110,31013,0,40009,,020-idle-hub-west.rst
 r98,base,1576a51,sign-off (make signoff from a clean clone at 67a92bf; SIGNOFF OPEN with the die area; idle 13.6%; equal to r97),0.000,0.000,0.110,31013,0,40009,31.5,020-idle-hub-west.rst
 r99,narrow,1576a51,sign-off (ECO of r98; clean clone at 67a92bf; electrical fails on two slew pins and one load pin; idle 14.0%; sign-off setup +0.289 hold +0.121; stopped during DRC),0.000,0.000,0.123,32443,0,40009,,020-idle-hub-west.rst
+r100,base,1576a51,sign-off (make signoff from a clean clone at 1c3fff1; SIGNOFF OPEN with the die area; idle 14.9%; equal to r70),0.051,0.000,0.121,21612,0,40009,30.7,019-release-1.1.rst
+r101,narrow,1576a51,sign-off (ECO of r100; clean clone at 1c3fff1; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 15.2%; equal to r71),0.290,0.000,0.094,22103,0,40009,35.0,019-release-1.1.rst
