@@ -175,6 +175,10 @@ estimate_parasitics -placement
 report_stage_timing 9_cts_before
 report_clock_skew -digits 3
 
+# Size down the capture unit's clock trees, which run in idle, ahead of the
+# repairs
+source flow/idle_recovery.tcl
+
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 puts "cts: setup repaired"

@@ -20,7 +20,7 @@ proc drc_violations {report} {
 # buffer whose net is routed round a crowded channel can miss its slew limit.
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 remove_fillers
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     # Read sign-off's parasitics where a run left them, else extract
     if {$round == 1 && $spef_dir ne "" && [file exists $spef_dir/ss_100C_1v60.spef]} {
         read_spef -corner slow $spef_dir/ss_100C_1v60.spef
@@ -31,6 +31,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "eco: round $round, parasitics extracted"
     }
     report_stage_timing 13_eco_before_$round
+
+    # Go on past the planned rounds only while a pin is over a slew or load
+    # limit
+    # A round's new wires are read only at the start of the next: a repair
+    # buffer's net of 137 um in the base was routed round the crowded north
+    # strip in the last planned round, with 3 mm of wire and 2.2 ns of slew at
+    # its load (r102).
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: round $round, $electrical pins over a slew or load limit"
+    if {$round > $eco_rounds && $electrical == 0} break
 
     # Note where every cell stands
     set before [dict create]

@@ -36,6 +36,10 @@ foreach inst [$block getInsts] {
 }
 set antenna_buffer_cell sky130_fd_sc_hd__buf_2
 set reroute [dict create]
+# The scan enable tree is held, and a pin on it can break a ratio too (a
+# repair buffer's input in the ECO's layout of the base); it is freed for the
+# insertion and held again with its new buffers.
+keep_scan_enable_tree 0
 dict for {pin net_name} $pins {
     set separator [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
@@ -47,6 +51,7 @@ dict for {pin net_name} $pins {
     dict set reroute $net_name 1
     dict set reroute [[$iterm getNet] getName] 1
 }
+keep_scan_enable_tree 1
 
 # Part abutting cells whose npc shapes break npc.2
 # The LEF views carry no npc, so the placer abuts cells whose shapes stand

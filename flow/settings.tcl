@@ -215,6 +215,7 @@ set cut_resistance_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 set eco_rounds 2
+set eco_max_rounds 4
 set eco_route_calls 4
 set eco_slew_margin 10
 set eco_cap_margin 10

@@ -1,0 +1,124 @@
+# Idle power recovery in the capture unit's clock trees
+#
+# In the idle window the capture unit writes each echo word to a row of
+# macros, and little else runs. The breakdown of the narrow revision's idle
+# power in r101 (POWER_BREAKDOWN=1) gave the clock trees behind the capture
+# gate and the three row gates 1.03 mW of 5.32 mW. The tree builder gives
+# their leaves clkbuf_16 for 8 to 10 registers, for 4/5 of the sink slew
+# limit, and these leaves run in every idle cycle. Once the tree is built,
+# each clock buffer behind those gates takes the smallest of the tree's
+# buffers that keeps every pin below it within the slew bound at the loaded
+# corners and moves its sinks by no more than the shift bound; the deepest
+# go first, so that a leaf's smaller input eases the buffer above it. The
+# setup and hold repairs that follow see the result.
+#
+# The buffer trees in front of the macros' port 0 data and address pins,
+# which also toggle in idle, were sized down as well in two trials and are
+# left as they are. At this stage, on the placement's parasitics, the routed
+# wires then missed the slew that the sizing had been judged at, and the
+# repairs added 75 inverters to the data trees, which cost more than the
+# sizing saved (r103, r104). On the routed layout, in the ECO's first round,
+# the base gained but the narrow revision did not, at 15.05% (r105, r106).
+set idle_clock_gates {u_echo_capture.u_capture_gate.u_cell u_echo_capture.g_row*.u_gate.u_cell}
+set idle_clock_gate_count 4
+set idle_clock_max_slew 0.16
+set idle_clock_max_shift 0.05
+
+proc idle_output_pin {cell} {
+    get_pins -of_objects $cell -filter "direction == output"
+}
+
+proc idle_worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+# Clock buffers behind the gates, the deepest first
+proc idle_clock_cells {gates} {
+    set order {}
+    foreach gate $gates {
+        set frontier [list [get_nets -of_objects [idle_output_pin $gate]]]
+        while {[llength $frontier] > 0} {
+            set next {}
+            foreach net $frontier {
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $pin]
+                    if {[lsearch -exact $::cts_buffers [get_property $cell ref_name]] < 0} continue
+                    lappend order $cell
+                    lappend next [get_nets -of_objects [idle_output_pin $cell]]
+                }
+            }
+            set frontier $next
+        }
+    }
+    lreverse $order
+}
+
+# Sink pins below a clock buffer, and every pin on the way
+proc idle_clock_below {cell} {
+    set sinks {}
+    set pins {}
+    set frontier [list [get_nets -of_objects [idle_output_pin $cell]]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend pins $pin
+                set load [get_cells -of_objects $pin]
+                if {[lsearch -exact $::cts_buffers [get_property $load ref_name]] >= 0} {
+                    lappend next [get_nets -of_objects [idle_output_pin $load]]
+                } else {
+                    lappend sinks $pin
+                }
+            }
+        }
+        set frontier $next
+    }
+    list $sinks $pins
+}
+
+proc idle_arrivals {pins} {
+    lmap pin $pins { get_property $pin arrival_max_rise }
+}
+
+proc idle_recover_power {} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach pattern $::idle_clock_gates {
+        lappend gates {*}[get_cells -quiet $pattern]
+    }
+    if {[llength $gates] != $::idle_clock_gate_count} {
+        error "idle_recovery: [llength $gates] idle clock gates found, $::idle_clock_gate_count expected"
+    }
+    set resized 0
+    set cells 0
+    foreach cell [idle_clock_cells $gates] {
+        if {[[$block findInst [string map {\\ {}} [get_full_name $cell]]] isDoNotTouch]} continue
+        incr cells
+        lassign [idle_clock_below $cell] sinks pins
+        if {[llength $sinks] == 0} continue
+        set master [get_property $cell ref_name]
+        set before [idle_arrivals $sinks]
+        foreach smaller [lrange $::cts_buffers 0 [expr {[lsearch -exact $::cts_buffers $master] - 1}]] {
+            replace_cell $cell $smaller
+            set shift 0.0
+            foreach after [idle_arrivals $sinks] was $before {
+                set shift [expr {max($shift, abs($after - $was))}]
+            }
+            if {[idle_worst_slew $pins] <= $::idle_clock_max_slew && $shift <= $::idle_clock_max_shift} {
+                incr resized
+                break
+            }
+            replace_cell $cell $master
+        }
+    }
+    puts "idle_recovery: $resized of $cells clock buffers behind the idle gates sized down"
+}
+
+idle_recover_power
