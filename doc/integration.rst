@@ -284,13 +284,13 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r100)
-     - 72.15 mW
-     - 14.9% of full load (5.320 of 35.606 mW)
+   * - Base (r109)
+     - 72.14 mW
+     - 14.6% of full load (5.199 of 35.633 mW)
      - 0.024%
-   * - Narrow (r101)
-     - 71.64 mW
-     - 15.2% of full load (5.323 of 34.917 mW), over the limit
+   * - Narrow (r110)
+     - 71.69 mW
+     - 14.7% of full load (5.162 of 35.032 mW)
      - 0.024%
 
 The specification holds each rail to a static drop of 3% and idle power to

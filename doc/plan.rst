@@ -208,6 +208,13 @@ the hub they share the padding, and the trunk that runs in idle took 0.47 to
 0.51 mW on two placements that had given 0.90 and 1.73 mW with the gates at
 the pin (runs/017, r57 and r66 to r68).
 
+The trees behind the capture gate and its three row gates run in every idle
+cycle, and the builder gives their leaves clkbuf_16 for 8 to 10 registers.
+Once the tree is built, each of their buffers takes the smallest clock buffer
+that keeps every pin below it within 0.16 ns of slew at the slow corner and
+moves its sinks by 0.05 ns at most, before the tree step's repairs. That took
+0.10 to 0.15 mW off idle power (runs/021, r107 and r108).
+
 The two tables, the coefficients in ``coefficient_table`` and the block
 results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
 two levels. Each table has a gate at the ``hclk`` pin that opens for a write

@@ -66,3 +66,8 @@ A second clean clone, of ``1c3fff1``, whose layout flow is that of
 was written unchanged, the rebuilt base matched its checksums, and the
 hand-off views of both revisions were built from it and read back, 40 checks
 each.
+
+Release 1.1's figures now come from a third clean clone, of ``916695d``, whose
+flow sizes down the capture unit's clock trees and lets the ECO go on while a
+pin is over a limit (r109 and r110, runs/021). It brought idle power to 14.6%
+and 14.7%, with setup +0.014 and +0.069 ns.

@@ -100,3 +100,12 @@ r98,base,1576a51,sign-off (make signoff from a clean clone at 67a92bf; SIGNOFF O
 r99,narrow,1576a51,sign-off (ECO of r98; clean clone at 67a92bf; electrical fails on two slew pins and one load pin; idle 14.0%; sign-off setup +0.289 hold +0.121; stopped during DRC),0.000,0.000,0.123,32443,0,40009,,020-idle-hub-west.rst
 r100,base,1576a51,sign-off (make signoff from a clean clone at 1c3fff1; SIGNOFF OPEN with the die area; idle 14.9%; equal to r70),0.051,0.000,0.121,21612,0,40009,30.7,019-release-1.1.rst
 r101,narrow,1576a51,sign-off (ECO of r100; clean clone at 1c3fff1; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 15.2%; equal to r71),0.290,0.000,0.094,22103,0,40009,35.0,019-release-1.1.rst
+r102,base,1576a51,sign-off partial (capture and port 0 input trees sized in the ECO's first round; electrical fails on antbuf16018/A at 2.224 ns after a 3 mm detour in the ECO's last round),,,,21612,,40009,,021-idle-recovery.rst
+r103,base,1576a51,sign-off partial (capture and port 0 input trees sized at the clock tree stage; ECO rounds while a pin is over a limit; idle 14.8%),0.092,0.000,0.125,,,40009,,021-idle-recovery.rst
+r104,narrow,1576a51,sign-off partial (ECO of r103; idle 15.2%),0.296,0.000,0.132,,,40009,,021-idle-recovery.rst
+r105,base,1576a51,sign-off partial (r102 with the ECO's further rounds; 6 threads; idle 14.4%),0.546,0.000,0.122,21612,,40009,,021-idle-recovery.rst
+r106,narrow,1576a51,sign-off partial (ECO of r105; 6 threads; idle 15.05%),0.556,0.000,0.104,22821,,40009,,021-idle-recovery.rst
+r107,base,1576a51,sign-off partial (capture trees alone sized at the clock tree stage; ECO's further rounds; idle 14.6%),0.014,0.000,0.123,21442,,40009,,021-idle-recovery.rst
+r108,narrow,1576a51,sign-off partial (ECO of r107; idle 14.7%),0.069,0.000,0.121,21538,,40009,,021-idle-recovery.rst
+r109,base,1576a51,sign-off (make signoff from a clean clone at 916695d; SIGNOFF OPEN with the die area; idle 14.6%; equal to r107),0.014,0.000,0.123,21442,0,40009,30.7,021-idle-recovery.rst
+r110,narrow,1576a51,sign-off (ECO of r109; clean clone at 916695d; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.7%; equal to r108),0.069,0.000,0.121,21538,0,40009,35.1,021-idle-recovery.rst
