@@ -253,7 +253,8 @@ detailed route and ECO took about 35 minutes against 10.
 What would be needed: a place for the hub's crowded nets (the channel at
 y = 530 um carried the hub's outputs east, and a 290 um net of r95 was
 routed by the south edge), or an ECO that routes its repair buffers' nets
-with their detours in view. Until then the narrow revision stays at 15.2%.
+with their detours in view. The narrow revision was brought to 14.7% by
+another route, the capture unit's clock trees sized down (runs/021).
 
 Not kept
 --------
