@@ -185,6 +185,10 @@ the enable of the fourth macro's port 0 gate (flow +0.915 ns, sign-off
 +0.751 ns), 0.163 ns optimistic; r100's base had none optimistic by
 more than 0.041 ns.
 
+The idle check's gate-level runs start from random register values (seed 1).
+Run again with seed 2 on r109 and r110, it gave 5.199 of 35.632 mW and 5.162
+of 35.032 mW, the same ratios to within 0.001 mW.
+
 The sizing step stops the clock tree stage unless it finds the four gates
 by name: set to expect five, the stage failed with ``idle_recovery: 4 idle
 clock gates found, 5 expected``.
