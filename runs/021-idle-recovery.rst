@@ -200,6 +200,16 @@ Not kept
   tree stage it cost more than it saved, and on the routed wires it left the
   narrow revision over the limit while it routed 500 nets again in the ECO.
 
+- A setup margin for the gates' enables in the ECO (r111): the ECO timed the
+  unit gates' enables with 0.2 ns more setup uncertainty than the SDC, to
+  lift the capture gate's enable, the worst path of both revisions. Its
+  repair rebuilt 3,379 nets in the first round and ended with the flow's
+  worst slack at -0.051 ns without the margin, against -0.046 ns, and
+  sign-off read the same path at -0.001 ns, a miss (idle 14.6%, 5.197 of
+  35.632 mW). The path runs from the core reset synchronizer to a gate at
+  the hub whose clock comes about 3 ns early, and repair on the routed
+  layout does not shorten it. The narrow revision was not laid out.
+
 Not tried: the clk trunk's leaves and the write port gates' trees. Both run
 at full load as well, and the write port gates' trees clock the macros, so a
 shift there moves every read path.

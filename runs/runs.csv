@@ -109,3 +109,4 @@ r107,base,1576a51,sign-off partial (capture trees alone sized at the clock tree 
 r108,narrow,1576a51,sign-off partial (ECO of r107; idle 14.7%),0.069,0.000,0.121,21538,,40009,,021-idle-recovery.rst
 r109,base,1576a51,sign-off (make signoff from a clean clone at 916695d; SIGNOFF OPEN with the die area; idle 14.6%; equal to r107),0.014,0.000,0.123,21442,0,40009,30.7,021-idle-recovery.rst
 r110,narrow,1576a51,sign-off (ECO of r109; clean clone at 916695d; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.7%; equal to r108),0.069,0.000,0.121,21538,0,40009,35.1,021-idle-recovery.rst
+r111,base,1576a51,sign-off partial (r109 with 0.2 ns more setup uncertainty at the unit gates in the ECO; setup fails at the capture gate's enable by 0.001 ns; not kept; narrow not laid out),-0.001,-0.001,0.122,21442,,40009,,021-idle-recovery.rst
