@@ -97,7 +97,10 @@ Known weaknesses
 
 - Setup margin at sign-off is thin on the base, +0.014 ns (+0.051 ns in
   r100), on the capture gate's enable from the core reset synchronizer; the
-  gate stands at the hub. The flow reads that path at -0.046 ns.
+  gate stands at the hub. The flow reads that path at -0.046 ns. Timing the
+  gates' enables with 0.2 ns more setup margin in the ECO made it a miss of
+  0.001 ns (r111, runs/021), so the path is set by the hub's place, not by
+  the repair.
 - Idle power meets its limit by 0.4 and 0.3 point, against a spread of about
   0.2 point between layouts that differ only in the tree. It is still padded
   up to the read network's gated branches, which span the core; padding
