@@ -87,7 +87,7 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 8_place_repair_script := flow/place_repair.tcl
 8_place_repair_input := $(BUILD)/7_detail_place.odb $(SDC)
 9_cts_script := flow/cts.tcl
-9_cts_input := $(BUILD)/8_place_repair.odb $(SDC) flow/idle_recovery.tcl
+9_cts_input := $(BUILD)/8_place_repair.odb $(SDC) flow/idle_recovery.tcl flow/reset_tree.tcl
 10_global_route_script := flow/global_route.tcl
 10_global_route_input := $(BUILD)/9_cts.odb $(SDC) $(BUILD)/route_mode
 11_detail_route_script := flow/detail_route.tcl
@@ -95,9 +95,9 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 12_final_script := flow/final.tcl
 12_final_input := $(BUILD)/11_detail_route.odb $(SDC)
 13_eco_script := flow/eco.tcl
-13_eco_input := $(BUILD)/12_final.odb $(SDC) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
+13_eco_input := $(BUILD)/12_final.odb $(SDC) flow/reset_tree.tcl $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 14_finish_script := flow/finish.tcl
-14_finish_input := $(BUILD)/13_eco.odb $(SDC) $(BUILD)/reports/antenna_open.rpt $(NPC_EDGES)
+14_finish_input := $(BUILD)/13_eco.odb $(SDC) flow/reset_tree.tcl $(BUILD)/reports/antenna_open.rpt $(NPC_EDGES)
 include eco/eco.mk
 
 # The route mode is an input of global routing, so that a congested route

@@ -154,6 +154,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 report_cts
 
+# Drive the core reset by a held tree, ahead of the repairs
+source flow/reset_tree.tcl
+reset_tree_rebuild
+
 # Repair the scan enable tree for the moved gates
 # The unit gates now stand at the hubs, far from the scan enable
 # buffers that served them, and a held tree left their test enable nets with

@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout
 
 source flow/common.tcl
+source flow/reset_tree.tcl
 load_checkpoint 12_final {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
@@ -54,12 +55,16 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     # for the new wires, which are routed only after the repair.
     # test_mode is freed as well: held at 0 it is a constant, whose net the
     # repair skips, and sign-off found its reset bypass selects at 1.513 ns.
+    # So is the core reset tree, which is held for the timing repairs
+    # (flow/reset_tree.tcl).
     global_route -start_incremental
     keep_scan_enable_tree 0
+    reset_tree_hold 0
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     set_case_analysis 0 [get_ports test_mode]
     keep_scan_enable_tree 1
+    puts "eco: round $round, core reset tree of [reset_tree_hold 1] nets held"
     repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -1,6 +1,7 @@
 # Finishing fixes
 
 source flow/common.tcl
+source flow/reset_tree.tcl
 load_checkpoint 13_eco {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
@@ -40,6 +41,7 @@ set reroute [dict create]
 # repair buffer's input in the ECO's layout of the base); it is freed for the
 # insertion and held again with its new buffers.
 keep_scan_enable_tree 0
+reset_tree_hold 0
 dict for {pin net_name} $pins {
     set separator [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
@@ -52,6 +54,7 @@ dict for {pin net_name} $pins {
     dict set reroute [[$iterm getNet] getName] 1
 }
 keep_scan_enable_tree 1
+reset_tree_hold 1
 
 # Part abutting cells whose npc shapes break npc.2
 # The LEF views carry no npc, so the placer abuts cells whose shapes stand
