@@ -19,9 +19,17 @@
 # repairs added 75 inverters to the data trees, which cost more than the
 # sizing saved (r103, r104). On the routed layout, in the ECO's first round,
 # the base gained but the narrow revision did not, at 15.05% (r105, r106).
+#
+# The slew bound is 0.19 ns at the loaded corners, the slow one binding,
+# which leaves sign-off's clock slew limit of 150 ps at tt clear (102 ps at
+# most in r118). At 0.16 ns the narrow revision of the layout with the reset
+# tree kept 8 of the capture gate's leaves at clkbuf_16, whose clkbuf_8 read
+# 0.162 to 0.172 ns, and measured 15.1% (r116); at 0.19 ns it sized 24 of 48
+# buffers, against 16, and measured 14.8% (r118). The base's sizing was the
+# same at both bounds.
 set idle_clock_gates {u_echo_capture.u_capture_gate.u_cell u_echo_capture.g_row*.u_gate.u_cell}
 set idle_clock_gate_count 4
-set idle_clock_max_slew 0.16
+set idle_clock_max_slew 0.19
 set idle_clock_max_shift 0.05
 
 proc idle_output_pin {cell} {
