@@ -26,7 +26,7 @@
 # tree stands from the tree stage to the ECO, where its wires are extracted:
 # the ECO frees it for its design rule repair, which buffers the nets that
 # the router's crosstalk estimate finds could flip a set or reset pin, and
-# holds it again. In rt2 that took the tree from 46 to 109 repeaters and
+# holds it again. In r114 that took the tree from 46 to 109 repeaters and
 # depth 5 to 26, and left no such warning; chains of repeaters of its own
 # every 150 to 300 um did not clear the warning at the tree stage. The
 # finishing step frees it for its antenna buffers alone, as it does the scan
