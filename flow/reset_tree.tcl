@@ -108,7 +108,9 @@ proc reset_tree_split {items fanout} {
 
 proc reset_tree_cell {block master name input_net x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    # A net named as a cell breaks the Verilog netlist, which has one name
+    # space for both (r119)
+    set net [odb::dbNet_create $block ${name}_net]
     set out [expr {[string match *inv* $master] ? "Y" : "X"}]
     [$inst findITerm A] connect $input_net
     [$inst findITerm $out] connect $net
