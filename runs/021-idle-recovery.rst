@@ -218,3 +218,6 @@ The margin is thin: 0.4 and 0.3 point, against a spread of about 0.2 point
 between layouts that differ only in the tree (runs/017). The figure still
 follows placement; the hub beside the capture unit (runs/020) would move it
 further, once its crowded channel is solved.
+
+runs/022 gives the core reset a tree of its own, which lifted the base's
+setup margin, and raises this sizing's slew bound from 0.16 to 0.19 ns.

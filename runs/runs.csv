@@ -110,3 +110,15 @@ r108,narrow,1576a51,sign-off partial (ECO of r107; idle 14.7%),0.069,0.000,0.121
 r109,base,1576a51,sign-off (make signoff from a clean clone at 916695d; SIGNOFF OPEN with the die area; idle 14.6%; equal to r107),0.014,0.000,0.123,21442,0,40009,30.7,021-idle-recovery.rst
 r110,narrow,1576a51,sign-off (ECO of r109; clean clone at 916695d; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.7%; equal to r108),0.069,0.000,0.121,21538,0,40009,35.1,021-idle-recovery.rst
 r111,base,1576a51,sign-off partial (r109 with 0.2 ns more setup uncertainty at the unit gates in the ECO; setup fails at the capture gate's enable by 0.001 ns; not kept; narrow not laid out),-0.001,-0.001,0.122,21442,,40009,,021-idle-recovery.rst
+r112,base,1576a51,sign-off partial (core reset tree built at the clock tree stage and left free; the repairs chained it again to depth 37 and 22; idle 14.9%),0.315,0.000,0.118,21649,,40009,,022-reset-tree.rst
+r113,narrow,1576a51,sign-off partial (ECO of r112; the repairs chained the reset tree to depth 57; recovery fails at u_echo_capture.count[21] by 0.357 ns; idle not measured),-0.357,-0.820,0.115,21603,,40009,,022-reset-tree.rst
+r114,base,1576a51,sign-off partial (reset tree held; freed for the ECO's design rule repair; idle 14.5%; narrow stopped),0.297,0.000,0.125,21847,,40009,,022-reset-tree.rst
+r115,base,1576a51,sign-off partial (r114 repeated; equal to r114),0.297,0.000,0.125,21847,,40009,,022-reset-tree.rst
+r116,narrow,1576a51,sign-off partial (ECO of r115; the narrow revision builds its own reset tree; idle 15.1%),0.756,0.000,0.117,22117,,40009,,022-reset-tree.rst
+r117,base,1576a51,sign-off partial (r115 with the capture trees' slew bound at 0.19 ns; equal to r115; idle 14.5%),0.297,0.000,0.125,21847,,40009,,022-reset-tree.rst
+r118,narrow,1576a51,sign-off partial (ECO of r117; idle 14.8%),0.510,0.000,0.129,21785,,40009,,022-reset-tree.rst
+r119,base,1576a51,sign-off (make signoff from a clean clone at 03ebe6f; SIGNOFF FAIL: the reset tree's nets carried their cells' names and the netlist reads and extraction refused them; stopped before the narrow revision),0.297,0.000,0.125,21847,0,40009,,022-reset-tree.rst
+r120,base,1576a51,sign-off partial (the reset tree's nets named apart from its cells; figures equal to r117; idle 14.5%),0.297,0.000,0.125,21847,,40009,,022-reset-tree.rst
+r121,narrow,1576a51,sign-off partial (ECO of r120; figures equal to r118; idle 14.8%),0.510,0.000,0.129,21785,,40009,,022-reset-tree.rst
+r122,base,1576a51,sign-off (make signoff from a clean clone at 93cac4a; SIGNOFF OPEN with the die area; idle 14.5%; equal to r120),0.297,0.000,0.125,21847,0,40009,30.8,022-reset-tree.rst
+r123,narrow,1576a51,sign-off (ECO of r122; clean clone at 93cac4a; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.8%; equal to r121),0.510,0.000,0.129,21785,0,40009,35.4,022-reset-tree.rst
