@@ -284,13 +284,13 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r109)
-     - 72.14 mW
-     - 14.6% of full load (5.199 of 35.633 mW)
+   * - Base (r122)
+     - 72.28 mW
+     - 14.5% of full load (5.184 of 35.818 mW)
      - 0.024%
-   * - Narrow (r110)
-     - 71.69 mW
-     - 14.7% of full load (5.162 of 35.032 mW)
+   * - Narrow (r123)
+     - 72.01 mW
+     - 14.8% of full load (5.243 of 35.427 mW)
      - 0.024%
 
 The specification holds each rail to a static drop of 3% and idle power to

@@ -187,6 +187,16 @@ synchronizer in each domain. ``ahb_hresetn`` is released in step with
 ``test_mode`` bypasses every reset synchronizer, so the reset pins control
 every flip-flop in scan.
 
+The core reset leaves its synchronizer through that bypass and reaches 354
+set and reset pins and 7 logic pins across the core, the capture gate's
+enable among them. The clock tree step drives it by a tree of its own
+(``flow/reset_tree.tcl``): one buffer beside the bypass, one inverter for the
+pins that take the other polarity, and a buffer for each group of 16 pins,
+grouped again by fours. The tree is held through the timing repairs and
+freed for the ECO's design rule repair, which buffers it against crosstalk.
+Left to repair alone, the reset had been chained 50 repeaters deep, and the
+capture gate's enable then set the base's setup margin (runs/022).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -211,9 +221,12 @@ the pin (runs/017, r57 and r66 to r68).
 The trees behind the capture gate and its three row gates run in every idle
 cycle, and the builder gives their leaves clkbuf_16 for 8 to 10 registers.
 Once the tree is built, each of their buffers takes the smallest clock buffer
-that keeps every pin below it within 0.16 ns of slew at the slow corner and
+that keeps every pin below it within 0.19 ns of slew at the slow corner and
 moves its sinks by 0.05 ns at most, before the tree step's repairs. That took
-0.10 to 0.15 mW off idle power (runs/021, r107 and r108).
+0.10 to 0.15 mW off idle power at a bound of 0.16 ns (runs/021, r107 and
+r108); the bound was raised to 0.19 ns, under sign-off's clock slew limit of
+150 ps at tt, when the narrow revision's tree came out at 15.1% with the
+reset tree (runs/022).
 
 The two tables, the coefficients in ``coefficient_table`` and the block
 results in ``register_file`` (48 words each, 3,072 flip-flops), are gated in
@@ -418,8 +431,9 @@ take 539,007 um2 without taps, fill or decap. In the frozen outline, whose
 free area is 1.368 mm2, they would fill 39.4%, or 41.0% with taps at 1.6%,
 about the specification's 40%, so the frozen outline fails on routing rather
 than on area. In the outline that both revisions route in, the base measured
-31.1% and the narrow revision 35.4% in release 1.0, and 30.7% and 35.0% with
-the clk hub (runs r70 and r71). The area budget of runs/016 shows where the
+31.1% and the narrow revision 35.4% in release 1.0, 30.7% and 35.0% with
+the clk hub (runs r70 and r71), and 30.8% and 35.4% with the core reset
+tree (r122 and r123). The area budget of runs/016 shows where the
 frozen outline falls short: its compute units need 97% of the room that the
 open region and the north strip hold at 60% density, against at most 83% in
 the layouts that route.

@@ -2,23 +2,25 @@ Beitbridge-MNAV 1.1
 ===================
 
 Version 1.1 is the commit that last changes this note. Its layouts and
-figures come from a clean checkout of ``916695d`` (runs r109 and r110,
-runs/021), with the RTL still frozen at ``1576a51``. The commits after
-``916695d`` change only documents, records and the hand-off tables. The
-first runs of 1.1, from ``d53f203`` (r70, r71, runs/019) and ``1c3fff1``
-(r100, r101), had the same layout flow but for the sizing of the capture
-unit's clock trees and the ECO's further rounds. Release 1.0 stays buildable
-from ``19330d7`` and is described in its own note.
+figures come from a clean checkout of ``93cac4a`` (runs r122 and r123,
+runs/022), with the RTL still frozen at ``1576a51``. The commits after
+``93cac4a`` change only documents, records and the hand-off tables. The
+earlier runs of 1.1, from ``d53f203`` (r70, r71, runs/019), ``1c3fff1``
+(r100, r101) and ``916695d`` (r109, r110, runs/021), had the same layout
+flow but for the core reset tree, the sizing of the capture unit's clock
+trees and the ECO's further rounds. Release 1.0 stays buildable from
+``19330d7`` and is described in its own note.
 
 Version 1.1 was meant to bring both revisions back into the outlines frozen
 with the RTL. It does not: the outline of 1.0 stands. It closes the narrow
 revision's frozen logic, gives the clock trunk that runs in idle a fixed
-place, brings idle power under its limit on both revisions, and measures the
-flow's extraction against sign-off's.
+place, brings idle power under its limit on both revisions, gives the core
+reset a tree of its own, and measures the flow's extraction against
+sign-off's.
 
 The block is not signed off. Both revisions route clean and pass every check
-of the sign-off command but the outline goals, with setup +0.014 ns and
-+0.069 ns at the slow corner and hold +0.123 ns and +0.121 ns at the fast
+of the sign-off command but the outline goals, with setup +0.297 ns and
++0.510 ns at the slow corner and hold +0.125 ns and +0.129 ns at the fast
 corner. ``signoff run --release`` was not run, because items are open on
 both revisions.
 
@@ -37,16 +39,28 @@ What changed
   gates at the pin (runs/017).
 - Capture clock trees. Once the tree is built, each clock buffer behind the
   capture gate and its three row gates, which run in every idle cycle, takes
-  the smallest clock buffer that keeps every pin below it within 0.16 ns of
-  slew and moves its sinks by 0.05 ns at most. Their tree cells take 0.66
-  and 0.69 mW in idle, against 0.81 and 0.79 mW in r100 and r101, and idle
-  power is 14.6% and 14.7% of full load (runs/021).
+  the smallest clock buffer that keeps every pin below it within 0.19 ns of
+  slew at the slow corner and moves its sinks by 0.05 ns at most. The
+  capture gate's tree cells take 0.66 and 0.70 mW in idle, against 0.81 and
+  0.79 mW in r100 and r101, and idle power is 14.5% and 14.8% of full load
+  (runs/021, runs/022). The bound was 0.16 ns until the reset tree's layout
+  left the narrow revision at 15.1% (r116).
+- Core reset tree. Repair buffered the core reset along its Steiner tree and
+  each later repair lengthened the chain, to 50 repeaters at the end of
+  r109; the capture gate's enable at its far end set the base's setup
+  margin at +0.014 ns. The clock tree step now takes those repeaters out
+  and builds a tree by halving the sinks' box (16 pins a leaf, fours above),
+  held through the timing repairs and freed for the ECO's design rule
+  repair, which buffers it against crosstalk (depth 26 at the base's end). The
+  base's worst setup path is now a read network gate's enable at +0.297
+  ns, and recovery has 1.90 ns, from 0.41 (runs/022).
 - ECO rounds. The ECO goes on past its two planned rounds, up to four, while
   its own extraction finds a pin over a slew or load limit, since a round's
   new wires were never read before: a repair net of 137 um routed round the
-  north strip failed sign-off's slew limit at 2.2 ns (r102). Both revisions
-  of r109 and r110 took a third round for one pin. The finishing step frees
-  the held scan enable tree while it puts antenna buffers in.
+  north strip failed sign-off's slew limit at 2.2 ns (r102). In r122 the
+  base took its two planned rounds, and the narrow revision a third for
+  three pins in r123. The finishing step frees the held scan enable tree and
+  the core reset tree while it puts antenna buffers in.
 - Scan. Only real synchronizer first stages count in the stitch and in the
   chain check: the named stage1 flops, or a flop that takes foreign data and
   feeds one flop of its own clock. The block-result words no longer count,
@@ -56,8 +70,8 @@ What changed
 - Extraction gap. ``make extraction-gap`` times every setup endpoint with the
   flow's extraction and with sign-off's parasitics, and ``make signoff`` runs
   it on both revisions.
-- Hand-off. ``make handoff`` built the views of both revisions from r109
-  and r110 and read each back (40 checks each, among them that each arc's
+- Hand-off. ``make handoff`` built the views of both revisions from r122
+  and r123 and read each back (40 checks each, among them that each arc's
   clock-to-output delay grows from ff to tt to ss, since each corner's model
   is written in a session of its own), and the east pin table in the
   integration notes was generated again from their layouts, unchanged.
@@ -75,9 +89,10 @@ Closed
   them at the open region's north corners (runs/018).
 - The scan chains' count of first stages, and the balance check that failed
   on it in the first clean run of 1.0.
-- Idle power of the narrow revision: 14.7% of full load (5.162 of 35.032
-  mW) against 15%, from 15.2% in r101; the base measures 14.6% (5.199 of
-  35.633 mW), from 14.9%.
+- Idle power of the narrow revision: 14.8% of full load (5.243 of 35.427
+  mW) against 15%, from 15.2% in r101; the base measures 14.5% (5.184 of
+  35.818 mW), from 14.9%.
+- The base's thin setup margin of r109 (+0.014 ns): +0.297 ns now.
 
 Open
 ----
@@ -88,22 +103,28 @@ Open
   the frozen base's open region and north strip hold at 60% density, and 127%
   in the frozen narrow revision, against at most 83% in layouts that route.
   The base die stays 2,586.12 x 1,732.64 um and the narrow die 2,446.74 x
-  1,732.64 um, with utilization of 30.7% and 35.1% against 40% and 46%. The
+  1,732.64 um, with utilization of 30.8% and 35.4% against 40% and 46%. The
   narrow revision still overlaps the image former's strip as the freeze sized
   it, by 108 um in width and 92 um in height.
 
 Known weaknesses
 ----------------
 
-- Setup margin at sign-off is thin on the base, +0.014 ns (+0.051 ns in
-  r100), on the capture gate's enable from the core reset synchronizer; the
-  gate stands at the hub. The flow reads that path at -0.046 ns. Timing the
-  gates' enables with 0.2 ns more setup margin in the ECO made it a miss of
-  0.001 ns (r111, runs/021), so the path is set by the hub's place, not by
-  the repair.
-- Idle power meets its limit by 0.4 and 0.3 point, against a spread of about
-  0.2 point between layouts that differ only in the tree. It is still padded
-  up to the read network's gated branches, which span the core; padding
+- The core reset tree is held between the clock tree stage and the ECO,
+  and the router warns there that switching neighbours could flip five to
+  nine of its nets ahead of set or reset pins; the ECO's repair buffers
+  them and no warning is left on the final layouts. Sign-off does not judge
+  crosstalk. The narrow revision builds its own tree, since it reads the
+  base's netlist without its holds.
+- The partial sign-off runs between layouts (slack, electrical, clocks) do
+  not read the netlist: the reset tree's first flow named its nets as its
+  cells, passed them, and failed the whole run's netlist reads (r119,
+  runs/022).
+- Idle power meets its limit by 0.5 and 0.2 point, against a spread of about
+  0.2 point between layouts that differ only in the tree, and more on the
+  narrow revision, whose tree follows any change to the base's netlist: the
+  reset tree alone moved it from 14.7% to 15.1% (r108, r116). It is still
+  padded up to the read network's gated branches, which span the core; padding
   behind the gates was not tried. Moving the gates' hub beside the capture
   unit took idle power to 13.6% and 14.0% but crowded the channels that the
   hub's nets run in, and the ECO's repair nets were routed round them
@@ -112,17 +133,18 @@ Known weaknesses
   stage the routed wires undid it, and on the routed layout the narrow
   revision still missed (runs/021).
 - The ECO stops after four rounds whatever its last round's wires read; the
-  partial and whole sign-off runs of this release needed three.
-- The flow's extraction reads the 200 worst endpoints 0.238 ns worse than
-  sign-off's parasitics on average (base, r109), from 0.462 to 0.046 ns
-  worse, and none better. On the narrow revision (r110) the mean is 0.243 ns
-  worse, but one endpoint, the enable of the fourth macro's port 0 gate,
-  reads 0.163 ns better in the flow (+0.915 against +0.751 ns). Output ports
-  are not compared.
-- The narrow layout takes about 10 minutes against 3, most of it in extra
-  router calls.
-- As in 1.0: the comparison with the RTL rests on random simulation for 552
-  of its 25,757 compare points (r109), with ``scan_en`` held at 0, IR drop
+  narrow revision of r123 repaired in three, and its fourth extraction read
+  no pin over a limit.
+- The flow's extraction reads the 200 worst endpoints 0.210 ns worse than
+  sign-off's parasitics on average (base, r122), from 0.354 ns worse to
+  0.084 ns better; the better one is the capture gate's enable (+0.866
+  against +0.782 ns). On the narrow revision (r123) the mean is 0.202 ns
+  worse, from 0.354 ns worse to 0.073 ns better, again at the capture gate's
+  enable. Output ports are not compared.
+- The narrow layout takes about 19 minutes against 4 for the base, most of
+  it in the ECO's rounds and the router's further calls.
+- As in 1.0: the comparison with the RTL rests on random simulation for 551
+  of its 25,757 compare points (r122, r123), with ``scan_en`` held at 0, IR drop
   is static with ideal supplies, SRAM views are typical only, DRC treats the
   SRAMs as black boxes, four mutants survive, and the turnaround meets its
   bound with no margin.
