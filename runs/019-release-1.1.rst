@@ -71,3 +71,9 @@ Release 1.1's figures now come from a third clean clone, of ``916695d``, whose
 flow sizes down the capture unit's clock trees and lets the ECO go on while a
 pin is over a limit (r109 and r110, runs/021). It brought idle power to 14.6%
 and 14.7%, with setup +0.014 and +0.069 ns.
+
+They now come from a fourth, of ``93cac4a``, whose flow also gives the core
+reset a held tree and sizes the capture trees to a slew bound of 0.19 ns
+(r122 and r123, runs/022): setup +0.297 and +0.510 ns, idle power 14.5% and
+14.8%. The clean run of ``03ebe6f`` before it (r119) failed on the tree's
+net names.
