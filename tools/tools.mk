@@ -26,6 +26,11 @@ prove = tclsh tools/equiv.tcl $(1) $(2) $(3)
 # Equivalence of a netlist to a golden netlist: $(call prove_netlist,NETLIST,WORK_DIR,GOLDEN)
 prove_netlist = tclsh tools/equiv.tcl $(1) $(2) -golden $(3)
 
+# The lines of a stage's log that a run record takes: the flow's own
+# summaries, the area and power totals and the router's congestion and
+# violation lines. A grep -e pattern.
+STAGE_SUMMARY_LINES = ^timing: \|^Design area\|^Total  \|GRT-0116\|violations left\|router violations\|^check\|^cts: [0-9]
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
 # Gate-level run for power, two-state from a seeded random start. The power
