@@ -175,7 +175,7 @@ stage-summary:
 	@for stage in $(STAGES); do \
 	    log=$(BUILD)/logs/$$stage.log; [ -f $$log ] || continue; \
 	    echo "$$stage:"; \
-	    grep -h "^timing: \|^Design area\|^Total  \|GRT-0116\|violations left\|router violations\|^check\|^cts: [0-9]" $$log | sed 's/^/  /'; \
+	    grep -h "$(STAGE_SUMMARY_LINES)" $$log | sed 's/^/  /'; \
 	done
 	@grep -h "took" $(BUILD)/logs/times.txt | tail -20
 

@@ -27,15 +27,40 @@ clocks, estimated parasitics).
      - +0.088
      - 41.0%
 
-Global routing then failed::
+Global routing then failed:
 
-    Layer   Resource  Demand   Usage   Overflow
-    met1    215916    179751   83.25%  52,847
-    met2    224563    158545   70.60%  13,576
-    met3    244684    168807   68.99%  21,018
-    met4    225991    105798   46.82%   5,542
-    GRT-9011 Tightest area (2125.2, 1504.2) um: 439% of what detailed routing can fill;
-             21.7% of the die is above 100%.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Demand
+     - Usage
+     - Overflow
+   * - met1
+     - 215,916
+     - 179,751
+     - 83.25%
+     - 52,847
+   * - met2
+     - 224,563
+     - 158,545
+     - 70.60%
+     - 13,576
+   * - met3
+     - 244,684
+     - 168,807
+     - 68.99%
+     - 21,018
+   * - met4
+     - 225,991
+     - 105,798
+     - 46.82%
+     - 5,542
+
+The router named its tightest area at (2125.2, 1504.2) um, with a demand of
+439% of what detailed routing can fill there, and 21.7% of the die above
+100%. The router's own lines are quoted in ``tools/logs/runs.txt``.
 
 The narrow revision overflowed about twice as much (met1 85,313, met2 34,667,
 met3 38,922, met4 18,591).

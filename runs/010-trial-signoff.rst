@@ -12,9 +12,11 @@ Flow
 .. code-block:: text
 
    floorplan: trial core 2794.96 x 1863.20 um, die 2815.20 x 1884.96 um
-   Total          1602059        584361     36.48%    3 / 3 / 106   (global route, no edge short of tracks)
-   Number of violations = 2135, 711, 335, 130, 58, 0               (detailed route, rounds 0 to 5)
    timing: 12_final setup WNS 0.000 ns, TNS 0.000 ns at ss_100C_1v60, worst hold slack 0.071 ns
+
+Global routing used 584,361 of 1,602,059 tracks (36.48%) with 106 tracks of
+overflow and no edge short of tracks. The detailed router's violations fell
+over rounds 0 to 5 as 2,135, 711, 335, 130, 58 and 0. The router's own lines are quoted in ``tools/logs/runs.txt``.
 
 First sign-off run
 ------------------

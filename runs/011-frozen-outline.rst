@@ -23,14 +23,16 @@ than the trial's. The floorplan check allows 3 points either side of 40%.
 Base revision at the frozen outline
 -----------------------------------
 
-.. code-block:: text
+- Global route: 618,069 of 937,986 tracks used (65.89%), 57,644 tracks of
+  overflow. The router named one cut, the area from (1614.6, 565.8) to
+  (2125.2, 1640.2) um, which 1,602 nets must cross on 1,046 tracks.
+- Detailed route: 94,916 violations in round 0, then 44,848, 39,928 and
+  17,421 in rounds 6 to 8; the router stopped with 17,421 left and reported
+  that the layout does not close.
+- Timing of ``12_final`` with the platform's extraction: setup WNS
+  -0.083 ns, worst hold slack -0.023 ns.
 
-   Total   937986   618069   65.89%   25 / 9 / 57644         (global route)
-   GRT-1285: 1602 nets must cross the edge of the area from (1614.6, 565.8)
-     to (2125.2, 1640.2) um, but ... the router counts 1046 tracks across it
-   Number of violations = 94916 ... 44848, 39928, 17421      (rounds 0 to 8)
-   DRT-9910: 17421 violations are left after 9 rounds; this layout does not close.
-   timing: 12_final setup WNS -0.083 ns, worst hold slack -0.023 ns    (platform extraction)
+The router's own lines are quoted in ``tools/logs/runs.txt``.
 
 The cut that the global router names holds the two north macros of the east
 column, the register file above them and the AHB pins: 1,602 nets must leave

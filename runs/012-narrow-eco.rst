@@ -27,12 +27,10 @@ The clean route (r28) stopped at global routing on one cut in the
 north-east, above the east column's top macro, where the register file and
 the AHB pins sit:
 
-.. code-block:: text
-
-   GRT-1285: 953 nets must cross the edge of the area from (1690.5, 1173.0)
-     to (2042.4, 1743.5) um, but ... the router counts 663 tracks across it
-   Total   1120833   652988   58.26%   20 / 10 / 28303
-   GRT-0116: Global routing finished with congestion.
+- 953 nets must cross the edge of the area from (1690.5, 1173.0) to
+  (2042.4, 1743.5) um, on 663 tracks.
+- 652,988 of 1,120,833 tracks used (58.26%), 28,303 tracks of overflow; the
+  router reported that global routing finished with congestion.
 
 The base's east region was 384 um wide and the narrow one is 241 um, so the
 compute units and the register file crowd that corner. The route was then
@@ -42,9 +40,10 @@ finished on request (r29, ``ROUTE_CONGESTED=1``) for the checks:
 
    timing: 10_global_route setup WNS 0.000 ns, TNS 0.000 ns at ss_100C_1v60,
      worst hold slack 0.102 ns, hold TNS 0.000 ns at ff_n40C_1v95
-   DRT-9910: 862 violations are left after 4 rounds
-     (626 shorts, 220 metal spacing, 8 min hole, 5 dead end, 3 cut)
-   RCX-0577: 711 faults of the layout; no parasitics are kept.   (13_eco)
+
+The detailed router stopped after 4 rounds with 862 violations (626 shorts,
+220 metal spacing, 8 minimum hole, 5 dead end, 3 cut), and the ECO stage's
+extraction found 711 faults in the layout and kept no parasitics. The router's own lines are quoted in ``tools/logs/runs.txt``.
 
 The ECO stage extracts the layout and stops on the shorts, so this run ends
 at ``12_final`` and has no extracted timing. A second build of the narrow
@@ -87,10 +86,12 @@ from its ``12_final`` database (r31):
 
    eco: strip 110.40 um off the east edge, 1.368 mm2 free in the base
    floorplan: narrow core 2317.48 x 1618.40 um, die 2337.72 x 1640.16 um
-   Total   819028   628162   76.70%   24 / 9 / 80937
    timing: 10_global_route setup WNS -0.290 ns, TNS -0.354 ns at ss_100C_1v60,
      worst hold slack 0.112 ns, hold TNS 0.000 ns at ff_n40C_1v95
-   DRT-9910: 32748 violations are left after 8 rounds; this layout does not close.
+
+Global routing used 628,162 of 819,028 tracks (76.70%) with 80,937 tracks of
+overflow, and the detailed router stopped after 8 rounds with 32,748
+violations left, reporting that the layout does not close.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 Register file tables: word gates and the coefficient unit
-========================================================
+=========================================================
 
 The routing-demand record (Routing demand at the macro field cuts, Changes
 ranked by tracks saved) puts the register file at a third of the cell area
@@ -118,12 +118,28 @@ Layout
      - 0.902
      - 1.691
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Total   937986   618069   65.89%   25 /  9 / 57644       (bd014db)
-   Total   938101   593183   63.23%   24 /  9 / 48791       (dc2fa84)
-   Total   938395   576315   61.41%   23 / 10 / 43346       (1576a51)
-   idle / full load = 5.866 / 35.263 mW = 16.6% (limit 15%)     (1576a51)
+   * - RTL
+     - Global route tracks
+     - Used
+     - Overflow
+   * - ``bd014db``
+     - 937,986
+     - 618,069 (65.89%)
+     - 57,644
+   * - ``dc2fa84``
+     - 938,101
+     - 593,183 (63.23%)
+     - 48,791
+   * - ``1576a51``
+     - 938,395
+     - 576,315 (61.41%)
+     - 43,346
+
+At ``1576a51`` idle power is 5.866 of 35.263 mW at full load, 16.6% (limit
+15%).
 
 At the project's placement density the global route demand falls by 7%
 over both steps and the overflow by a quarter. The outline still does not

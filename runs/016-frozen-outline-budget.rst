@@ -152,9 +152,9 @@ reaches 62% to 80% local density beside the AHB pins. The keep-outs took
 placement area near the channel mouths, which then carried 2,148 markers,
 and the markers at the macro edges rose from 226 to 835.
 
-The router stops a route whose last violations do not move (DRT-9910, "at
-obstructions, pins or supply wires"), with or without a time limit. Its
-advice is more room where they sit.
+The router stops a route whose last violations do not move, with or without
+a time limit, and names them as lying at obstructions, pins or supply wires.
+Its advice is more room where they sit.
 
 Result
 ------

@@ -36,13 +36,17 @@ tracks, mostly in the north strip. The detailed route still closed, in 699 s.
 The ECO's first round then routed its 457 touched nets again in one call of
 the router, with every other wire fixed, and that call stopped at the two
 north corners of the open region, where the second column ends and the third
-begins::
+begins:
 
-    [INFO GRT-0752] Incremental routing of 121 nets left an overflow of 574.
-    11 at ( 1721.48 1540.75 ) - ( 1725.84 1548.26 ): more nets than tracks
-    7 at ( 1468.89 1546.36 ) - ( 1472.76 1549.34 ): more nets than tracks
-    [WARNING DRT-9910] 22 violations are left after 5 rounds; this call does not close the route.
-    [ERROR RCX-0577] 35 faults of the layout; no parasitics are kept.
+- Incremental global routing of 121 nets left 574 tracks of overflow, with
+  more nets than tracks in the gcells at (1721.48, 1540.75) to
+  (1725.84, 1548.26) um (11 over) and (1468.89, 1546.36) to
+  (1472.76, 1549.34) um (7 over).
+- The detailed route of that call stopped after 5 rounds with 22 violations
+  left.
+- Extraction then found 35 faults in the layout and kept no parasitics.
+
+The router's own lines are quoted in ``tools/logs/runs.txt``.
 
 The ECO did not call the router again and went on to extraction, which
 stopped on the shorts.
