@@ -284,7 +284,7 @@ own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-npc NPC_STAGE=$(FINAL_STAGE) || status=1; \
-	$(MAKE) check-four-state-netlist check-scan NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-four-state-netlist check-scan check-netlist-names NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	if [ $(REVISION) = narrow ]; then $(MAKE) equiv-narrow check-narrow || status=1; fi; \
@@ -309,9 +309,12 @@ extraction-gap-bad:
 	    --signoff-spef tests/checks/extraction_gap_missing.tsv --signoff tests/checks/extraction_gap_signoff.tsv,\
 	    build/checks/extraction_gap_bad.log,is missing)
 
-# Timing groups alone, between layouts, in a folder of the build's own
+# Timing groups alone, between layouts, in a folder of the build's own.
+# These groups read no netlist, so the netlist's names are checked beside
+# them: a net that took its cell's name passed them and failed the whole run.
 signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --only slack,electrical,clocks --out $(BUILD)/so_timing
+	$(MAKE) check-netlist-names NETLIST_STAGE=$(FINAL_STAGE)
 
 # The test command: model, RTL and bench sign-off groups, the flow through
 # scan stitching with its checks, and the project's own checks
@@ -320,7 +323,8 @@ test:
 	signoff run signoff/mnav.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	$(MAKE) ci
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
-	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad
+	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad \
+	    check-netlist-names check-netlist-names-bad
 
 versions:
 	@$(TOOL_VERSIONS)

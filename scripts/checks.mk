@@ -42,6 +42,17 @@ four_state_bad_run = $(call four_state_run,bad) --sources tests/cases/four_state
 check-four-state-bad:
 	@$(call expect_failure,$(four_state_bad_run),$(FOUR_STATE_DIR)/bad_run.log,irq is x)
 
+# One name space for the nets and cells of a netlist, which the partial
+# sign-off runs between layouts do not read
+check-netlist-names: $(BUILD)/$(NETLIST_STAGE).odb
+	python3 scripts/netlist_names.py $(BUILD)/$(NETLIST_STAGE).v
+
+check-netlist-names-bad:
+	@$(call expect_failure,python3 scripts/netlist_names.py tests/checks/netlist_names_clash.v,\
+	    $(CHECKS_DIR)/netlist_names_clash.log,reset_tree_root names both a net and a cell)
+	@$(call expect_failure,python3 scripts/netlist_names.py tests/checks/netlist_names_unread.v,\
+	    $(CHECKS_DIR)/netlist_names_unread.log,unread statement in unread: always)
+
 # Scan shift through every chain of a netlist
 scan_run = flow/checks/scan_shift_check.py --netlist $(2) --list $(SCAN_DIR)/$(1).f \
     --simulate "$(call simulate_threads,$(SCAN_DIR)/$(1).f,scan_shift_tb,1,2)"
