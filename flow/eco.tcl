@@ -131,3 +131,12 @@ save_checkpoint 13_eco
 extract_corners
 report_design_area
 report_stage_timing 13_eco
+
+# The last round's wires are read only here. A pin that is still over a slew
+# or load limit after the last round stops the flow, rather than passing a
+# layout that sign-off would fail.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: after the last round, $electrical pins over a slew or load limit"
+if {$electrical > 0} {
+    error "eco: $electrical pins over a slew or load limit after the last round"
+}
