@@ -284,11 +284,11 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r122)
+   * - Base (r127)
      - 72.28 mW
      - 14.5% of full load (5.184 of 35.818 mW)
      - 0.024%
-   * - Narrow (r123)
+   * - Narrow (r128)
      - 72.01 mW
      - 14.8% of full load (5.243 of 35.427 mW)
      - 0.024%

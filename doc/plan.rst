@@ -433,7 +433,7 @@ about the specification's 40%, so the frozen outline fails on routing rather
 than on area. In the outline that both revisions route in, the base measured
 31.1% and the narrow revision 35.4% in release 1.0, 30.7% and 35.0% with
 the clk hub (runs r70 and r71), and 30.8% and 35.4% with the core reset
-tree (r122 and r123). The area budget of runs/016 shows where the
+tree (r127 and r128). The area budget of runs/016 shows where the
 frozen outline falls short: its compute units need 97% of the room that the
 open region and the north strip hold at 60% density, against at most 83% in
 the layouts that route.

@@ -2,21 +2,24 @@ Beitbridge-MNAV 1.1
 ===================
 
 Version 1.1 is the commit that last changes this note. Its layouts and
-figures come from a clean checkout of ``93cac4a`` (runs r122 and r123,
-runs/022), with the RTL still frozen at ``1576a51``. The commits after
-``93cac4a`` change only documents, records and the hand-off tables. The
-earlier runs of 1.1, from ``d53f203`` (r70, r71, runs/019), ``1c3fff1``
-(r100, r101) and ``916695d`` (r109, r110, runs/021), had the same layout
-flow but for the core reset tree, the sizing of the capture unit's clock
-trees and the ECO's further rounds. Release 1.0 stays buildable from
+figures come from a clean checkout of ``7263a21`` (runs r127 and r128,
+runs/019, runs/023), with the RTL still frozen at ``1576a51``. The commits
+after ``7263a21`` change only documents, records and the hand-off tables.
+The clean run of ``93cac4a`` (r122, r123, runs/022) gave the same layouts
+byte for byte; ``7263a21`` adds two guards to the flow that change no
+layout. The earlier runs of 1.1, from ``d53f203`` (r70, r71, runs/019),
+``1c3fff1`` (r100, r101) and ``916695d`` (r109, r110, runs/021), had the
+same layout flow but for the core reset tree, the sizing of the capture
+unit's clock trees and the ECO's further rounds. Release 1.0 stays buildable from
 ``19330d7`` and is described in its own note.
 
 Version 1.1 was meant to bring both revisions back into the outlines frozen
 with the RTL. It does not: the outline of 1.0 stands. It closes the narrow
 revision's frozen logic, gives the clock trunk that runs in idle a fixed
 place, brings idle power under its limit on both revisions, gives the core
-reset a tree of its own, and measures the flow's extraction against
-sign-off's.
+reset a tree of its own, measures the flow's extraction against
+sign-off's, and makes the flow stop on two defects that had reached
+sign-off.
 
 The block is not signed off. Both revisions route clean and pass every check
 of the sign-off command but the outline goals, with setup +0.297 ns and
@@ -57,21 +60,26 @@ What changed
 - ECO rounds. The ECO goes on past its two planned rounds, up to four, while
   its own extraction finds a pin over a slew or load limit, since a round's
   new wires were never read before: a repair net of 137 um routed round the
-  north strip failed sign-off's slew limit at 2.2 ns (r102). In r122 the
+  north strip failed sign-off's slew limit at 2.2 ns (r102). In r127 the
   base took its two planned rounds, and the narrow revision a third for
-  three pins in r123. The finishing step frees the held scan enable tree and
+  three pins in r128. The ECO's final extraction now stops the flow if a
+  pin is still over a limit after the last round (runs/023). The finishing step frees the held scan enable tree and
   the core reset tree while it puts antenna buffers in.
 - Scan. Only real synchronizer first stages count in the stitch and in the
   chain check: the named stage1 flops, or a flop that takes foreign data and
   feeds one flop of its own clock. The block-result words no longer count,
   and the chains come out at 1,004 to 1,005 and 1,120 to 1,121 flops.
+- Netlist names. ``make check-netlist-names`` fails a netlist in which a
+  name stands for both a net and a cell, as the reset tree's first flow
+  wrote it (r119). It runs beside the partial sign-off runs, among each
+  revision's own checks and in ``make test`` (runs/023).
 - Area budget. ``scripts/area_budget.py`` gives the cell area of each unit and
   region against what the region holds at its density cap (runs/016).
 - Extraction gap. ``make extraction-gap`` times every setup endpoint with the
   flow's extraction and with sign-off's parasitics, and ``make signoff`` runs
   it on both revisions.
-- Hand-off. ``make handoff`` built the views of both revisions from r122
-  and r123 and read each back (40 checks each, among them that each arc's
+- Hand-off. ``make handoff`` built the views of both revisions from r127
+  and r128 and read each back (40 checks each, among them that each arc's
   clock-to-output delay grows from ff to tt to ss, since each corner's model
   is written in a session of its own), and the east pin table in the
   integration notes was generated again from their layouts, unchanged.
@@ -116,10 +124,10 @@ Known weaknesses
   them and no warning is left on the final layouts. Sign-off does not judge
   crosstalk. The narrow revision builds its own tree, since it reads the
   base's netlist without its holds.
-- The partial sign-off runs between layouts (slack, electrical, clocks) do
-  not read the netlist: the reset tree's first flow named its nets as its
-  cells, passed them, and failed the whole run's netlist reads (r119,
-  runs/022).
+- The partial sign-off runs between layouts (slack, electrical, clocks)
+  read no netlist. The rule that the reset tree's first flow broke (r119,
+  runs/022), one name space for nets and cells, is now checked beside them,
+  but any other netlist defect still shows only in the whole run.
 - Idle power meets its limit by 0.5 and 0.2 point, against a spread of about
   0.2 point between layouts that differ only in the tree, and more on the
   narrow revision, whose tree follows any change to the base's netlist: the
@@ -132,19 +140,20 @@ Known weaknesses
   toggle in idle, were sized down in two trials and are not: at the tree
   stage the routed wires undid it, and on the routed layout the narrow
   revision still missed (runs/021).
-- The ECO stops after four rounds whatever its last round's wires read; the
-  narrow revision of r123 repaired in three, and its fourth extraction read
-  no pin over a limit.
+- The ECO stops after four rounds. Where a pin is still over a slew or load
+  limit then, the flow now stops instead of handing the layout on, but it
+  does not repair further (runs/023). The narrow revision of r128 repaired
+  in three rounds, and its fourth extraction read no pin over a limit.
 - The flow's extraction reads the 200 worst endpoints 0.210 ns worse than
-  sign-off's parasitics on average (base, r122), from 0.354 ns worse to
+  sign-off's parasitics on average (base, r127), from 0.354 ns worse to
   0.084 ns better; the better one is the capture gate's enable (+0.866
-  against +0.782 ns). On the narrow revision (r123) the mean is 0.202 ns
+  against +0.782 ns). On the narrow revision (r128) the mean is 0.202 ns
   worse, from 0.354 ns worse to 0.073 ns better, again at the capture gate's
   enable. Output ports are not compared.
 - The narrow layout takes about 19 minutes against 4 for the base, most of
   it in the ECO's rounds and the router's further calls.
 - As in 1.0: the comparison with the RTL rests on random simulation for 551
-  of its 25,757 compare points (r122, r123), with ``scan_en`` held at 0, IR drop
+  of its 25,757 compare points (r127, r128), with ``scan_en`` held at 0, IR drop
   is static with ideal supplies, SRAM views are typical only, DRC treats the
   SRAMs as black boxes, four mutants survive, and the turnaround meets its
   bound with no margin.

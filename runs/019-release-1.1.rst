@@ -77,3 +77,24 @@ reset a held tree and sizes the capture trees to a slew bound of 0.19 ns
 (r122 and r123, runs/022): setup +0.297 and +0.510 ns, idle power 14.5% and
 14.8%. The clean run of ``03ebe6f`` before it (r119) failed on the tree's
 net names.
+
+They now come from a fifth, of ``7263a21``, in 75 minutes (r127 and r128,
+runs/023). Its flow adds the netlist name check and the ECO's last read,
+and its layouts equal those of r122 and r123 byte for byte: every figure
+above for r122 and r123 stands, ``runs/signoff.csv`` was written unchanged,
+the rebuilt base matched its checksums, and the name check passed on both
+final netlists.
+
+Excerpt of the two sign-off reports of that run (the pending reasons cut):
+
+.. code-block:: text
+
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 4.4808e+06 (at most 4.0153e+06) [open: ...]
+   SIGNOFF OPEN mnav (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   OPEN  goals        4 of 7 items passed, 0 s
+           fail die_area_um2: 4.2393e+06 (at most 4.0153e+06) [open: ...]
+           fail die_area_um2: 4.2393e+06 (at most 3.835e+06) [open: ...]
+           fail die_height_um/max: 1732.6 (at most 1640.2) [open: ...]
+   SIGNOFF OPEN mnav_narrow (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record

@@ -50,6 +50,10 @@ Runs
        a limit that round 1 of r122 repaired, and make deleted the stage's
        database.
 
+The clean run of ``7263a21`` (r127, r128, runs/019) gave the same layouts
+again, SIGNOFF OPEN on the outline goals alone for both revisions, and the
+name check passed on both final netlists.
+
 The name check was also seen to fail on bad inputs: on the final netlist of
 r117's flow, whose reset tree nets carried their cells' names, it names all
 46 clashes, and ``make check-netlist-names-bad`` fails it on a small netlist

@@ -125,3 +125,5 @@ r123,narrow,1576a51,sign-off (ECO of r122; clean clone at 93cac4a; SIGNOFF OPEN 
 r124,base,1576a51,sign-off partial (ba6c0c5: the ECO reads its last round's wires and the netlist's names are checked; equal to r122 byte for byte; idle 14.5%),0.297,0.000,0.125,21847,,40009,,023-flow-guards.rst
 r125,narrow,1576a51,sign-off partial (ECO of r124; equal to r123 byte for byte; idle 14.8%),0.510,0.000,0.129,21785,,40009,,023-flow-guards.rst
 r126,base,1576a51,13_eco (r124 with the ECO's rounds set to none in a scratch copy; failed as it should on 3 pins over a limit),,,,21847,,40009,,023-flow-guards.rst
+r127,base,1576a51,sign-off (make signoff from a clean clone at 7263a21; SIGNOFF OPEN with the die area; idle 14.5%; equal to r122 byte for byte),0.297,0.000,0.125,21847,0,40009,30.8,023-flow-guards.rst
+r128,narrow,1576a51,sign-off (ECO of r127; clean clone at 7263a21; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.8%; equal to r123 byte for byte),0.510,0.000,0.129,21785,0,40009,35.4,023-flow-guards.rst
