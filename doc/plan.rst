@@ -340,6 +340,69 @@ revision's width, so every one lies west of 0.85 times the narrow width. In the
 narrow revision the east pins move in with the edge and keep their order; no
 other pin moves.
 
+Spare cells
+-----------
+
+A late functional change is made in metal only, on spare cells that the
+layout holds from the start. The changes this block is most likely to need,
+and where their logic lies on the routed base layout (the 10th to 90th
+percentile of each unit's registers in run r127), are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Likely change
+     - Clock
+     - Where the logic lies
+   * - Register file fields and its read multiplexer
+     - ``hclk``
+     - North strip over the third column and the open region's north end
+       (x 1,708 to 2,488 um, y 1,246 to 1,700 um)
+   * - Sequencer and fit status and control
+     - ``clk``
+     - Open region (x 1,495 to 1,716 um, y 770 to 1,667 um)
+   * - Fabric bridge and result stream control
+     - ``clk`` and ``hclk``
+     - Mouth of the fine channel east of the open region, and along that
+       channel to the east pins
+   * - Capture control
+     - ``clk``
+     - West ends of the inner channels, beside the echo pins
+
+Each island holds the same mix, chosen for small control changes: three
+scan flip-flops with reset (``sdfrtp_1``), because nearly all control state
+is reset; four NAND2, three NOR2, two AOI21 and two OAI21 for decodes and
+compares; two MUX2 for a read multiplexer or a hold; one XOR2 for a compare
+or a counter; two inverters and a buffer for polarity and long wires; and a
+clock buffer and a clock inverter for a new clock branch. Tie cells hold
+every input low, at most 16 pins each, so that the flip-flops sit in reset
+with their clocks stopped and every output is constant. Outputs are left
+unloaded. The spare flip-flops take no part in a scan chain or on
+``scan_en``.
+
+The islands are spread where the logic lies: six up the middle of the open
+region, six along the north strip (four west of the open region and two
+east of it), and one in each of the eight mouths of the two inner channels (the last 150
+um at each core edge and on each side of the open region). The rest of the
+inner channels carries the read network and takes none. Every point of the
+open region, the north strip and the mouths lies within 250 um of an
+island's centre. The open region's column sits in the part that the narrow revision
+keeps, so that the narrow revision takes every island from the base's
+places, those east of the open region moved in with the east edge.
+
+The flow makes the islands after scan stitching, in
+``flow/spare_cells.tcl``: it finds the macro rows, the open region and the
+mouths by query, places each island about its centre, legalizes it with the
+rest and fixes it. The cells are named ``spare_NN_CELL_K`` for island NN,
+and the stage stops if an input is not tied, an output is loaded, an island
+lies in the narrow revision's strip, or a region is farther than 250 um
+from an island. The floorplan check holds every spare fixed, and each one
+either wholly unused or wholly in use, and keeps spares out of the chains
+and off the scan enable.
+
+The 20 islands hold 440 cells and 80 tie cells, 520 in all (1.3% of the
+40,009 synthesized cells), and 4,179 um2.
+
 Power grid
 ----------
 

@@ -219,11 +219,16 @@ proc driving_flop {iterm} {
     return ""
 }
 
+# Spare cells, which the flow places after global placement
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # Clock port of every scan flop
 proc scan_flop_domains {} {
     set domain_of [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[$inst findITerm SCD] eq "NULL" || [is_spare $inst]} continue
         set clock [clock_port [$inst findITerm CLK]]
         if {$clock eq ""} {
             error "flow: no clock port reaches [$inst getName]"

@@ -6,6 +6,10 @@ read_flow_constraints
 set_dont_use $dont_use
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Spare cells, legalized with the rest and then fixed
+source flow/spare_cells.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement

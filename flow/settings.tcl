@@ -129,6 +129,18 @@ set north_density 100
 # The base keeps the part of the open region that the narrow revision gives
 # up nearly free of cells during global placement.
 set strip_density 10
+# Spare cells
+# Islands of these cells, by count, are fixed after global placement so that
+# a late change can be made in metal. Every point of the open region, the
+# north strip and the inner channels' mouths lies within spare_reach of an
+# island's centre.
+set spare_mix {
+    sdfrtp_1 3 nand2_1 4 nor2_1 3 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 1
+    inv_1 2 buf_2 1 clkbuf_2 1 clkinv_2 1
+}
+set spare_reach 250.0
+set spare_tie_loads 16
+
 set signal_layers met1-met4
 set clock_layers met3-met4
 

@@ -219,6 +219,38 @@ foreach net [list $power_net $ground_net] {
     verdict grid_$net [expr {![catch {check_power_grid -net $net {*}$options}]}] "check_power_grid $options"
 }
 
+# Spare cells: fixed, and each one unused or wholly in use
+# A spare in use has its output loaded and no input left on a tie cell.
+set spares 0
+set unfixed 0
+set in_use 0
+set half_used {}
+foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [[$inst getMaster] getName] eq $tie_cell} continue
+    incr spares
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { incr unfixed }
+    set loaded 0
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            set loaded 1
+        } else {
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm" && [is_spare [$driver getInst]]} { set tied 1 }
+        }
+    }
+    if {$loaded && !$tied} {
+        incr in_use
+    } elseif {$loaded || !$tied} {
+        lappend half_used [$inst getName]
+    }
+}
+if {$spares} {
+    verdict spare_cells [expr {$unfixed == 0 && ![llength $half_used]}] \
+        "$spares spares, $in_use in use, $unfixed not fixed [join [lrange $half_used 0 4] {, }]"
+}
+
 # Scan chains, once stitched
 set stitched 0
 foreach inst [$block getInsts] {

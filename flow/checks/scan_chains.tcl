@@ -29,6 +29,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
         if {$end_port ne "" || $next_flop eq ""} break
+        if {[is_spare $next_flop]} {
+            lappend problems "spare [$next_flop getName] in the chain"
+            break
+        }
         if {[dict exists $seen $next_flop]} {
             lappend problems "[$next_flop getName] reached twice"
             break
@@ -74,11 +78,14 @@ foreach entry [loads_past_repeaters $enable_net] {
     }
 }
 set unreached 0
+set spares_reached 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {[is_spare $inst]} {
+        if {[dict exists $reached $inst]} { incr spares_reached }
+    } elseif {[$inst findITerm SCD] ne "NULL" || [string match *sdlclkp* [[$inst getMaster] getName]]} {
         if {![dict exists $reached $inst]} { incr unreached }
     }
 }
 set widest [widest_branch $enable_net]
-verdict scan_enable [expr {$unreached == 0 && $widest <= $max_fanout + 1}] \
-    "$unreached flops and gates off scan_en, widest branch $widest pins"
+verdict scan_enable [expr {$unreached == 0 && $spares_reached == 0 && $widest <= $max_fanout + 1}] \
+    "$unreached flops and gates off scan_en, $spares_reached spares on it, widest branch $widest pins"
