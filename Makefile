@@ -27,7 +27,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
-.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-open-misses-bad extraction-gap extraction-gap-bad own-checks \
+.PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-spare-cells-bad check-open-misses-bad extraction-gap extraction-gap-bad own-checks \
     timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
 .DELETE_ON_ERROR:
 
@@ -238,6 +238,15 @@ check-scan-chains-bad: $(BUILD)/6_scan_stitch.odb
 	    $(BUILD)/logs/check_scan_chains_bad.log || { echo "$@: chain 0 did not fail"; exit 1; }
 	@echo "$@: failed as expected"
 
+# The spare check must fail where a spare is half in use
+check-spare-cells-bad: $(BUILD)/7_detail_place.odb
+	@if CHECK_STAGE=7_detail_place CHECK_EDIT=tests/checks/spare_half_used.tcl \
+	    $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_spare_cells_bad.log); then \
+	    echo "$@: the check passed a half-used spare"; exit 1; fi
+	@grep "^check spare_cells .*FAIL.*spare_00_nand2_1_0" $(BUILD)/logs/check_spare_cells_bad.log \
+	    || { echo "$@: spare_cells did not fail on the loaded spare"; exit 1; }
+	@echo "$@: failed as expected"
+
 # CI lands with the own misses that the pending list holds, and with no other
 check-open-misses-bad:
 	@if python3 scripts/open_misses.py tests/cases/open_misses_bad.log signoff/pending; then \
@@ -282,7 +291,7 @@ signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN)
 # corner's parasitics from its sign-off run
 own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) check-spare-cells-bad || status=1; \
 	$(MAKE) check-npc NPC_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-four-state-netlist check-scan check-netlist-names NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \

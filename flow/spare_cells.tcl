@@ -151,6 +151,7 @@ if {!$found} {
         }
         incr island
     }
+    global_connect
     puts "spare_cells: $island islands made"
 } else {
     puts "spare_cells: $found spare cells taken from the netlist"
