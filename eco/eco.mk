@@ -66,14 +66,20 @@ narrow-chains-bad: $(NARROW_BUILD)/5_global_place.odb
 	    || { echo "$@: the check failed, but not on the missing flop"; exit 1; }
 	@echo "$@: failed as expected"
 
-# Checksums of the signed-off base, and a rebuilt base against them
+# Checksums of both signed-off revisions, and rebuilt layouts against them
 BASE_CHECKSUMS := eco/base_checksums.txt
+NARROW_CHECKSUMS := eco/narrow_checksums.txt
 
 base-checksums:
 	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --write $(BASE_CHECKSUMS)
+	eco/base_checksums.py --def $(NARROW_BUILD)/final.def --gds $(NARROW_BUILD)/$(DESIGN).gds --write $(NARROW_CHECKSUMS) \
+	    --revision narrow
 
 check-base-rebuild:
-	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --check $(BASE_CHECKSUMS)
+	@status=0; \
+	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --check $(BASE_CHECKSUMS) || status=1; \
+	eco/base_checksums.py --def $(NARROW_BUILD)/final.def --gds $(NARROW_BUILD)/$(DESIGN).gds --check $(NARROW_CHECKSUMS) || status=1; \
+	exit $$status
 
 # One placed component is moved in a copy of the DEF
 BASE_BAD := build/checks/base_rebuild_bad
