@@ -243,8 +243,8 @@ check-spare-cells-bad: $(BUILD)/7_detail_place.odb
 	@if CHECK_STAGE=7_detail_place CHECK_EDIT=tests/checks/spare_half_used.tcl \
 	    $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_spare_cells_bad.log); then \
 	    echo "$@: the check passed a half-used spare"; exit 1; fi
-	@grep "^check spare_cells .*FAIL.*spare_00_nand2_1_0" $(BUILD)/logs/check_spare_cells_bad.log \
-	    || { echo "$@: spare_cells did not fail on the loaded spare"; exit 1; }
+	@grep "^check spare_cells .*FAIL.*spare_00_nand2_1_1" $(BUILD)/logs/check_spare_cells_bad.log \
+	    || { echo "$@: spare_cells did not fail on the half-used spare"; exit 1; }
 	@echo "$@: failed as expected"
 
 # CI lands with the own misses that the pending list holds, and with no other

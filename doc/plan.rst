@@ -370,11 +370,12 @@ percentile of each unit's registers in run r127), are these.
      - West ends of the inner channels, beside the echo pins
 
 Each island holds the same mix, chosen for small control changes: three
-scan flip-flops with reset (``sdfrtp_1``), because nearly all control state
-is reset; four NAND2, three NOR2, two AOI21 and two OAI21 for decodes and
-compares; two MUX2 for a read multiplexer or a hold; one XOR2 for a compare
-or a counter; two inverters and a buffer for polarity and long wires; and a
-clock buffer and a clock inverter for a new clock branch. Tie cells hold
+scan flip-flops with reset (``sdfrtp_2``), because nearly all control state
+is reset and a spare flip-flop often drives a long wire; four NAND2, three
+NOR2, two AOI21 and two OAI21 for decodes and compares; two MUX2 for a read
+multiplexer or a hold; two XOR2 for a compare or a counter; three inverters
+and two buffers for polarity and long wires; and a clock buffer and a clock
+inverter for a new clock branch. Tie cells hold
 every input low, at most 16 pins each, so that the flip-flops sit in reset
 with their clocks stopped and every output is constant. Outputs are left
 unloaded. The spare flip-flops take no part in a scan chain or on
@@ -396,12 +397,13 @@ mouths by query, places each island about its centre, legalizes it with the
 rest and fixes it. The cells are named ``spare_NN_CELL_K`` for island NN,
 and the stage stops if an input is not tied, an output is loaded, an island
 lies in the narrow revision's strip, or a region is farther than 250 um
-from an island. The floorplan check holds every spare fixed, and each one
-either wholly unused or wholly in use, and keeps spares out of the chains
-and off the scan enable.
+from an island. The floorplan check holds every spare fixed and keeps
+spares out of the chains and off the scan enable. A spare is in use once its
+output is loaded, and may keep a tied input (a scan enable held low). An
+unused spare must have every input on a tie cell.
 
-The 20 islands hold 440 cells and 80 tie cells, 520 in all (1.3% of the
-40,009 synthesized cells), and 4,179 um2.
+The 20 islands hold 500 cells and 80 tie cells, 580 in all (1.4% of the
+40,009 synthesized cells), and 4,604 um2.
 
 Power grid
 ----------

@@ -135,8 +135,8 @@ set strip_density 10
 # north strip and the inner channels' mouths lies within spare_reach of an
 # island's centre.
 set spare_mix {
-    sdfrtp_1 3 nand2_1 4 nor2_1 3 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 1
-    inv_1 2 buf_2 1 clkbuf_2 1 clkinv_2 1
+    sdfrtp_2 3 nand2_1 4 nor2_1 3 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 2
+    inv_1 3 buf_2 2 clkbuf_2 1 clkinv_2 1
 }
 set spare_reach 250.0
 set spare_tie_loads 16

@@ -219,8 +219,9 @@ foreach net [list $power_net $ground_net] {
     verdict grid_$net [expr {![catch {check_power_grid -net $net {*}$options}]}] "check_power_grid $options"
 }
 
-# Spare cells: fixed, and each one unused or wholly in use
-# A spare in use has its output loaded and no input left on a tie cell.
+# Spare cells: fixed, and each one in use or wholly unused
+# A spare in use has its output loaded, and may keep a tied input (a scan
+# enable held low). An unused spare has every input tied.
 set spares 0
 set unfixed 0
 set in_use 0
@@ -230,19 +231,22 @@ foreach inst [$block getInsts] {
     incr spares
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { incr unfixed }
     set loaded 0
-    set tied 0
+    set live 0
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
-            set loaded 1
+            if {$net ne "NULL"} { set loaded 1 }
         } else {
-            set driver [net_driver [$iterm getNet]]
-            if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm" && [is_spare [$driver getInst]]} { set tied 1 }
+            set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+            if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm" || [[[$driver getInst] getMaster] getName] ne $tie_cell} {
+                set live 1
+            }
         }
     }
-    if {$loaded && !$tied} {
+    if {$loaded} {
         incr in_use
-    } elseif {$loaded || !$tied} {
+    } elseif {$live} {
         lappend half_used [$inst getName]
     }
 }

@@ -1,6 +1,6 @@
-# Bad case: a spare whose output is loaded while its inputs stay tied
+# Bad case: an unused spare with an input off its tie cell
 
-# Load the first spare NAND2's output with the second one's input
+# Drive the second spare NAND2's input from the first one's output
 set block [ord::get_db_block]
 set first [$block findInst spare_00_nand2_1_0]
 set second [$block findInst spare_00_nand2_1_1]
