@@ -19,11 +19,15 @@ lassign [open_region] open_lx open_ux
 set field_uy [lindex $row_spans end 1]
 
 # Regions that take islands, as {name lx ly ux uy}
+# The base's share of the narrow revision's strip is left out: the base
+# holds it nearly free of cells, and the narrow revision has none of it.
 # The mouths are the ends of the two inner channels, at the core edges and
 # at the open region, each channel_open long. The rest of each inner channel
 # carries the read network and gets no island.
-set regions [list [list open_region $open_lx $core_ly $open_ux $core_uy] \
-    [list north_strip $core_lx $field_uy $core_ux $core_uy]]
+set shared_ux [expr {$revision eq "narrow" ? $open_ux : $open_ux - $narrow_strip - $macro_halo}]
+set regions [list [list open_region $open_lx $core_ly $shared_ux $core_uy] \
+    [list north_strip $core_lx $field_uy $shared_ux $core_uy] \
+    [list north_strip $open_ux $field_uy $core_ux $core_uy]]
 for {set index 1} {$index < [llength $row_spans]} {incr index} {
     set channel_ly [lindex $row_spans [expr {$index - 1}] 1]
     set channel_uy [lindex $row_spans $index 0]
@@ -51,8 +55,9 @@ proc island_reach {region centres} {
 }
 
 # Island centres
-# One column runs up the middle of the open region, and the north strip has
-# islands at an even pitch on either side of it. The pitches follow from the
+# One column runs up the middle of the open region that both revisions
+# share, and the north strip has islands at an even pitch on either side of
+# the open region. The pitches follow from the
 # reach: a point at the edge of the open region, or at the top of the north
 # strip, is within spare_reach of an island.
 proc even_centres {from to pitch} {
@@ -68,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 
 if {!$found} {
-    set half_open [expr {($open_ux - $open_lx) / 2.0}]
+    set half_open [expr {($shared_ux - $open_lx) / 2.0}]
     set column_pitch [expr {2.0 * sqrt($spare_reach ** 2 - $half_open ** 2)}]
     set half_north [expr {($core_uy - $field_uy) / 2.0}]
     set strip_pitch [expr {2.0 * sqrt($spare_reach ** 2 - $half_north ** 2)}]
@@ -80,7 +85,7 @@ if {!$found} {
     foreach x [concat [even_centres $core_lx $open_lx $strip_pitch] [even_centres $open_ux $core_ux $strip_pitch]] {
         lappend centres [list $x $north_y]
     }
-    foreach region [lrange $regions 2 end] {
+    foreach region [lrange $regions 3 end] {
         lassign $region name lx ly ux uy
         lappend centres [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]]
     }
