@@ -132,14 +132,17 @@ set strip_density 10
 # Spare cells
 # Islands of these cells, by count, are fixed after global placement so that
 # a late change can be made in metal. Every point of the open region, the
-# north strip and the inner channels' mouths lies within spare_reach of an
-# island's centre. At 250 um a metal-only change of 80 cells missed setup by
-# 5 ns on the wires between islands (r132).
+# north strip and the inner channels' mouths lies within the region's reach
+# of an island's centre. With every reach at 250 um a metal-only change of
+# 80 cells missed setup by 5 ns on the wires between islands (r132). The
+# north strip keeps 250 um, because at 175 um its third island east of the
+# open region sat in the register file's congestion, and the timing ECO
+# left a net there routed round it at 1.9 ns of slew (r133).
 set spare_mix {
     sdfrtp_2 3 nand2_1 4 nor2_1 3 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 2
     inv_1 3 buf_2 2 clkbuf_2 1 clkinv_2 1
 }
-set spare_reach 175.0
+set spare_reach {open_region 175.0 north_strip 250.0 mouth 175.0}
 set spare_tie_loads 16
 
 set signal_layers met1-met4

@@ -59,7 +59,7 @@ proc island_reach {region centres} {
 # share, and the north strip has islands at an even pitch on either side of
 # the open region. The pitches follow from the
 # reach: a point at the edge of the open region, or at the top of the north
-# strip, is within spare_reach of an island.
+# strip, is within the region's reach of an island.
 proc even_centres {from to pitch} {
     set count [expr {max(1, int(ceil(($to - $from) / $pitch - 1e-9)))}]
     set step [expr {($to - $from) / $count}]
@@ -74,9 +74,9 @@ foreach inst [$block getInsts] {
 
 if {!$found} {
     set half_open [expr {($shared_ux - $open_lx) / 2.0}]
-    set column_pitch [expr {2.0 * sqrt($spare_reach ** 2 - $half_open ** 2)}]
+    set column_pitch [expr {2.0 * sqrt([dict get $spare_reach open_region] ** 2 - $half_open ** 2)}]
     set half_north [expr {($core_uy - $field_uy) / 2.0}]
-    set strip_pitch [expr {2.0 * sqrt($spare_reach ** 2 - $half_north ** 2)}]
+    set strip_pitch [expr {2.0 * sqrt([dict get $spare_reach north_strip] ** 2 - $half_north ** 2)}]
     set centres {}
     foreach y [even_centres $core_ly $core_uy $column_pitch] {
         lappend centres [list [expr {$open_lx + $half_open}] $y]
@@ -238,8 +238,9 @@ foreach region $regions {
     if {![dict exists $reach $kind] || $worst > [dict get $reach $kind]} { dict set reach $kind $worst }
 }
 dict for {kind worst} $reach {
-    puts [format "spare_cells: %-12s within %.0f um of an island" $kind $worst]
-    if {$worst > $spare_reach} { lappend faults [format "%s reaches %.0f um, over %.0f" $kind $worst $spare_reach] }
+    puts [format "spare_cells: %-12s within %.0f um of an island (reach %.0f um)" $kind $worst [dict get $spare_reach $kind]]
+    set limit [dict get $spare_reach $kind]
+    if {$worst > $limit} { lappend faults [format "%s reaches %.0f um, over %.0f" $kind $worst $limit] }
 }
 puts [format "spare_cells: %d cells in %d islands, %.0f um2, %s" [llength $spares] [dict size $island_boxes] $area $counts]
 if {[llength $faults]} {
