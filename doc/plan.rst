@@ -383,27 +383,39 @@ unloaded. The spare flip-flops take no part in a scan chain or on
 
 The islands are spread where the logic lies: six up the middle of the open
 region, six along the north strip (four west of the open region and two
-east of it), and one in each of the eight mouths of the two inner channels (the last 150
-um at each core edge and on each side of the open region). The rest of the
-inner channels carries the read network and takes none. Every point of the
-open region, the north strip and the mouths lies within 250 um of an
-island's centre. The open region's column sits in the part that the narrow revision
-keeps, so that the narrow revision takes every island from the base's
+east of it), one in each of the eight mouths of the two inner channels (the
+last 150 um at each core edge and on each side of the open region), and one
+beside the output buffers of ``ahb_hrdata``. The rest of the inner channels
+carries the read network and takes none. Every point of the open region and
+the north strip lies within 250 um of an island's centre, and every point of
+a mouth within 175 um. The reach is judged over the part that both
+revisions share, because the base holds the narrow revision's strip nearly
+free of cells. Every island lies west of that strip or east of the open
+region, so that the narrow revision takes every island from the base's
 places, those east of the open region moved in with the east edge.
+
+The island at the read data's output buffers also holds eight more AOI21
+and eight inverters of drive 2, a term and a driver for each of eight read
+data bits. The read data leaves the register file with little of the cycle
+left after its 11 ns output delay, so a change to the read multiplexer must
+be made beside the output buffers. Closer islands everywhere (175 um) were
+tried and dropped: the third island east of the open region then sat in the
+register file's congestion, where the base's timing ECO left a net routed
+round it over its slew limit (``runs/024``).
 
 The flow makes the islands after scan stitching, in
 ``flow/spare_cells.tcl``: it finds the macro rows, the open region and the
 mouths by query, places each island about its centre, legalizes it with the
 rest and fixes it. The cells are named ``spare_NN_CELL_K`` for island NN,
 and the stage stops if an input is not tied, an output is loaded, an island
-lies in the narrow revision's strip, or a region is farther than 250 um
-from an island. The floorplan check holds every spare fixed and keeps
+lies in the narrow revision's strip, or a region is out of its reach. The floorplan check holds every spare fixed and keeps
 spares out of the chains and off the scan enable. A spare is in use once its
 output is loaded, and may keep a tied input (a scan enable held low). An
 unused spare must have every input on a tie cell.
 
-The 20 islands hold 500 cells and 80 tie cells, 580 in all (1.4% of the
-40,009 synthesized cells), and 4,604 um2.
+The 21 islands hold 541 cells and 86 tie cells, 627 in all (1.6% of the
+40,009 synthesized cells), and 4,912 um2. What they cost in area, power and
+timing on both revisions is in ``runs/024``.
 
 Power grid
 ----------

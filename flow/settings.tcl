@@ -137,12 +137,16 @@ set strip_density 10
 # 80 cells missed setup by 5 ns on the wires between islands (r132). The
 # north strip keeps 250 um, because at 175 um its third island east of the
 # open region sat in the register file's congestion, and the timing ECO
-# left a net there routed round it at 1.9 ns of slew (r133).
+# left a net there routed round it at 1.9 ns of slew (r133). One island
+# stands at the read data's output buffers with a term and a driver for
+# eight bits more: an island 700 um away cost 5 ns at ahb_hrdata[9] (r132),
+# and one island there with the common mix alone left 1.8 ns (r138).
 set spare_mix {
     sdfrtp_2 3 nand2_1 4 nor2_1 3 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 2
     inv_1 3 buf_2 2 clkbuf_2 1 clkinv_2 1
 }
-set spare_reach {open_region 175.0 north_strip 250.0 mouth 175.0}
+set spare_bus_mix {a21oi_1 8 inv_2 8}
+set spare_reach {open_region 250.0 north_strip 250.0 mouth 175.0}
 set spare_tie_loads 16
 
 set signal_layers met1-met4
@@ -233,7 +237,9 @@ set eco_hold_margin 0.02
 set eco_rounds 2
 set eco_max_rounds 4
 set eco_route_calls 4
-set eco_slew_margin 10
+# Slew is repaired to 20% under its limit: with 10% a buffer input that
+# the flow read under 1.35 ns read 1.512 ns at sign-off (r139).
+set eco_slew_margin 20
 set eco_cap_margin 10
 
 # Narrow revision

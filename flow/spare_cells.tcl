@@ -73,13 +73,14 @@ foreach inst [$block getInsts] {
 }
 
 if {!$found} {
-    set half_open [expr {($shared_ux - $open_lx) / 2.0}]
+    set column_x [expr {($open_lx + $open_ux) / 2.0}]
+    set half_open [expr {max($column_x - $open_lx, $shared_ux - $column_x)}]
     set column_pitch [expr {2.0 * sqrt([dict get $spare_reach open_region] ** 2 - $half_open ** 2)}]
     set half_north [expr {($core_uy - $field_uy) / 2.0}]
     set strip_pitch [expr {2.0 * sqrt([dict get $spare_reach north_strip] ** 2 - $half_north ** 2)}]
     set centres {}
     foreach y [even_centres $core_ly $core_uy $column_pitch] {
-        lappend centres [list [expr {$open_lx + $half_open}] $y]
+        lappend centres [list $column_x $y]
     }
     set north_y [expr {$field_uy + $half_north}]
     foreach x [concat [even_centres $core_lx $open_lx $strip_pitch] [even_centres $open_ux $core_ux $strip_pitch]] {
@@ -89,6 +90,24 @@ if {!$found} {
         lassign $region name lx ly ux uy
         lappend centres [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]]
     }
+
+    # One more island at the read data's output buffers
+    # A change to the register file's read multiplexer meets the read data
+    # there, with little of the cycle left after the output delay, so this
+    # island also holds an AND-OR term and a driver for each of eight bits.
+    set sum_x 0.0
+    set buffers 0
+    foreach bterm [$block getBTerms] {
+        if {![string match ahb_hrdata* [$bterm getName]]} continue
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} continue
+        set sum_x [expr {$sum_x + [microns [lindex [[$driver getInst] getLocation] 0]]}]
+        incr buffers
+    }
+    if {!$buffers} { error "spare_cells: no buffer drives the read data" }
+    set bus_x [expr {min($sum_x / $buffers, $shared_ux - 30.0)}]
+    lappend centres [list $bus_x [expr {$core_uy - 8.0}]]
+    set bus_island [expr {[llength $centres] - 1}]
 
     # Rows by their bottom edge, with orientation
     set site [[lindex [$block getRows] 0] getSite]
@@ -108,9 +127,12 @@ if {!$found} {
         lassign $centre cx cy
         set tag [format "spare_%02d" $island]
         set cells {}
-        foreach {kind count} $spare_mix {
+        set mix [expr {$island == $bus_island ? [concat $spare_mix $spare_bus_mix] : $spare_mix}]
+        foreach {kind count} $mix {
             for {set copy 0} {$copy < $count} {incr copy} {
-                lappend cells [list ${tag}_${kind}_$copy sky130_fd_sc_hd__$kind]
+                set name ${tag}_${kind}_$copy
+                if {[lsearch -exact -index 0 $cells $name] >= 0} { set name ${tag}_${kind}_bus_$copy }
+                lappend cells [list $name sky130_fd_sc_hd__$kind]
             }
         }
         set ties {}
