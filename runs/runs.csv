@@ -127,3 +127,20 @@ r125,narrow,1576a51,sign-off partial (ECO of r124; equal to r123 byte for byte; 
 r126,base,1576a51,13_eco (r124 with the ECO's rounds set to none in a scratch copy; failed as it should on 3 pins over a limit),,,,21847,,40009,,023-flow-guards.rst
 r127,base,1576a51,sign-off (make signoff from a clean clone at 7263a21; SIGNOFF OPEN with the die area; idle 14.5%; equal to r122 byte for byte),0.297,0.000,0.125,21847,0,40009,30.8,023-flow-guards.rst
 r128,narrow,1576a51,sign-off (ECO of r127; clean clone at 7263a21; SIGNOFF OPEN with the die area and height; frozen logic passes; idle 14.8%; equal to r123 byte for byte),0.510,0.000,0.129,21785,0,40009,35.4,023-flow-guards.rst
+r129,base,1576a51,sign-off partial (20 spare islands 250 um apart; 520 spares; idle 14.7%; scratch),0.662,0.000,0.028,19370,,40009,,024-spare-cells.rst
+r130,narrow,1576a51,sign-off partial (ECO of r129; idle 15.0%; scratch),0.931,0.000,0.131,23560,,40009,,024-spare-cells.rst
+r131,base,1576a51,15_change trial on r129 (combinational compare; changed paths -8.5 ns; scratch),,,,,,40009,,024-spare-cells.rst
+r132,base,1576a51,15_change trial (580 spares; changed paths -5.7 ns; ahb_hrdata[9] -5.1 ns; scratch),,,0.112,21633,,40009,,024-spare-cells.rst
+r133,base,1576a51,13_eco (24 islands within 175 um; 696 spares; stopped on 1 pin at 1.90 ns slew),,,,19171,,40009,,024-spare-cells.rst
+r134,base,1576a51,13_eco (r133 with six ECO rounds in a scratch copy; the same pin),,,,19171,,40009,,024-spare-cells.rst
+r135,base,1576a51,13_eco (22 islands; stopped by hand in its first rounds),,,,,,40009,,024-spare-cells.rst
+r136,base,1576a51,sign-off partial (20 islands and one at the read data buffers; 609 spares),0.883,0.000,0.128,,,40009,,024-spare-cells.rst
+r137,narrow,1576a51,10_global_route (ECO of r136; stopped by hand for r139),,,,,,40009,,024-spare-cells.rst
+r138,base,1576a51,15_change trial on r136 (ahb_hrdata[9] -1.76 ns; scratch),,,0.114,,,40009,,024-spare-cells.rst
+r139,base,1576a51,sign-off partial FAIL (read terms at the bus island; 627 spares; 1 pin at 1.512 ns slew; idle 14.9%),0.296,0.000,0.118,,,40009,,024-spare-cells.rst
+r140,base,1576a51,sign-off partial (r139 with the ECO's slew margin at 20%; idle 14.9%),0.478,0.000,0.118,,,40009,31.6,024-spare-cells.rst
+r141,base,1576a51,15_change trial on r140 (sign-off slack passes; electrical 58 pins over; scratch),0.240,0.000,0.118,,,40009,,024-spare-cells.rst
+r142,narrow,1576a51,sign-off partial FAIL (ECO of r140; electrical: 2 pins at 1.513 and 1.509 ns and 1 at 199.3 fF; idle 14.8%),0.647,0.000,0.116,,,40009,35.9,024-spare-cells.rst
+r143,base,1576a51,13_eco (r140 with no pin allowed within 3% of the slew limit; stopped on 1 pin after 4 rounds; scratch),,,,,,40009,,024-spare-cells.rst
+r144,base,1576a51,13_eco (within 2% and six rounds; stopped on 1 pin; scratch),,,,,,40009,,024-spare-cells.rst
+r145,base,1576a51,13_eco (within 3% and six rounds; stopped on 1 pin; scratch),,,,,,40009,,024-spare-cells.rst
