@@ -149,7 +149,7 @@ When a ping ends, it is finished in one of three ways:
    * - complete
      - yes
      - 48 blocks are processed
-     - 0, 3, 4 or 5
+     - 0, 3, 4, 5 or 6
      - roles rotate, P stays valid
    * - complete
      - no
@@ -321,13 +321,20 @@ unsigned). After block 47::
     Ns  = A22 * B1 - A12 * B2
     Ny  = A11 * B2 - A12 * B1
 
-The status code is the first that applies: 3 if W = 0, 4 if det <= 0, 5 if
-``|Ns| >= det * 2^15`` or ``|Ny| >= det * 2^15``, else 0. With status 0::
+The status code is the first that applies: 3 if W = 0, 6 if the number of
+blocks with w > 0 is less than ``MIN_BLOCKS``, 4 if det <= 0, 5 if
+``|Ns| >= det * 2^15`` or ``|Ny| >= det * 2^15``, else 0. ``MIN_BLOCKS`` = 0
+never gives status 6, and a value above 48 gives status 6 whenever W > 0.
+With status 0::
 
     sway = trunc(Ns * 65536 / det)              signed 32 bits, 16 fractional bits
     yaw  = trunc(Ny * 65536 / det)
 
-With any other status, sway and yaw are 0.
+With any other status, sway and yaw are 0. With status 6, as with 3, 4 and 5,
+word 0's block count and word 3's W are sent as computed.
+
+``MIN_BLOCKS`` is configuration like ``FLOOR``: it is locked while the estimator
+runs (see Configuration lock), so a ping in processing always sees one value.
 
 Result packet
 -------------
@@ -348,7 +355,7 @@ Every ping that ends gives one packet of four words on the result stream, with
    * - 0
      - 19:16
      - Status: 0 valid, 1 fill (no reference), 2 incomplete ping, 3 zero total
-       weight, 4 singular fit, 5 fit overflow
+       weight, 4 singular fit, 5 fit overflow, 6 too few weighted blocks
    * - 0
      - 23:20
      - 0
@@ -403,8 +410,8 @@ update made on the edge that ended its address phase.
    * - 0x000
      - ID
      - R
-     - 0x4D4E01xx
-     - 31:16 0x4D4E, 15:8 version 1, 7:0 ``LAG_LANES``
+     - 0x4D4E02xx
+     - 31:16 0x4D4E, 15:8 version 2, 7:0 ``LAG_LANES``
    * - 0x004
      - CTRL
      - RW
@@ -435,6 +442,11 @@ update made on the edge that ended its address phase.
      - RW, locked
      - 0
      - 31:0 weight floor
+   * - 0x01C
+     - MIN_BLOCKS
+     - RW, locked
+     - 0
+     - 5:0 fewest blocks with w > 0 for a fit; 31:6 read 0
    * - 0x020
      - LAST_HEADER
      - R
@@ -478,7 +490,7 @@ IRQ_STATUS bit clears it; a set event on the same edge wins.
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
 
-CARRIER, SCALE, FLOOR and COEF are locked while ENABLE is set or CORE_ACTIVE is
+CARRIER, SCALE, FLOOR, MIN_BLOCKS and COEF are locked while ENABLE is set or CORE_ACTIVE is
 set (STATUS.LOCKED shows this). A write to a locked register ends in ERROR and
 changes nothing. CORE_ACTIVE is the core's own state, seen through a
 synchronizer: it rises after the core has seen ENABLE, and falls only after the
@@ -500,7 +512,8 @@ fills.
 Crossings
 ---------
 
-The configuration and coefficients reach the core as static values. ENABLE
+The configuration (CARRIER, SCALE, FLOOR and MIN_BLOCKS) and the coefficients
+reach the core as static values. ENABLE
 reaches the core through a two-flop synchronizer, and CORE_ACTIVE reaches the
 fabric through one. Each block result (index, tau, w) and each packet's status
 (its four words and the stream error flags) crosses from the core in its own
