@@ -21,12 +21,16 @@ STATUS_INCOMPLETE = 2
 STATUS_ZERO_WEIGHT = 3
 STATUS_SINGULAR = 4
 STATUS_OVERFLOW = 5
+STATUS_TOO_FEW_BLOCKS = 6
 
 ERROR_BAD_TAG = 1
 ERROR_EXTRA = 2
 ERROR_SHORT = 4
 
-ID_BASE = 0x4D4E0100
+ID_BASE = 0x4D4E0200
+
+# Register fields
+MIN_BLOCKS_MASK = 0x3F
 
 
 class WidthError(ArithmeticError):
@@ -193,7 +197,7 @@ class Fit:
     weighted_blocks: int
 
 
-def solve_motion(taus, weights, coefficients):
+def solve_motion(taus, weights, coefficients, min_blocks=0):
     # Accumulate the normal equations
     a11 = a12 = a22 = b1 = b2 = total = 0
     for n in range(BLOCKS):
@@ -219,6 +223,8 @@ def solve_motion(taus, weights, coefficients):
 
     if total == 0:
         status = STATUS_ZERO_WEIGHT
+    elif weighted < min_blocks:
+        status = STATUS_TOO_FEW_BLOCKS
     elif det <= 0:
         status = STATUS_SINGULAR
     elif abs(ns) >= det << 15 or abs(ny) >= det << 15:
@@ -238,11 +244,16 @@ class Config:
     scale: int = 0
     floor: int = 0
     coef_words: list = field(default_factory=lambda: [0] * BLOCKS)
+    min_blocks: int = 0
 
     @property
     def coefficients(self):
         return [(to_signed(word, 16), to_signed(word >> 16, 16)) for word in self.coef_words]
 
+    # The words of a case's .cfg.hex file. MIN_BLOCKS is not among them: it came
+    # with release 1.2, the cases made before keep their files, and every case
+    # file is made with MIN_BLOCKS at its reset value 0. The runs of the
+    # min_blocks_status test give their own values (make_cases.py).
     def words(self):
         return [self.carrier & 0xFFFF, self.scale & 0xFFFF, self.floor & 0xFFFFFFFF] + [
             word & 0xFFFFFFFF for word in self.coef_words]
@@ -408,7 +419,7 @@ class Estimator:
             for result in blocks:
                 self.block_registers[result.n] = result.register
             fit = solve_motion([r.tau for r in blocks], [r.w for r in blocks],
-                               self.config.coefficients)
+                               self.config.coefficients, self.config.min_blocks & MIN_BLOCKS_MASK)
             status = fit.status
             self.rotate()
 
@@ -437,6 +448,8 @@ class Estimator:
             return self.config.scale & 0xFFFF
         if address == 0x018:
             return self.config.floor & 0xFFFFFFFF
+        if address == 0x01C:
+            return self.config.min_blocks & MIN_BLOCKS_MASK
         if 0x020 <= address <= 0x02C:
             return self.last_words[(address - 0x020) // 4]
         if address == 0x030:
@@ -446,3 +459,24 @@ class Estimator:
         if 0x200 <= address < 0x200 + 4 * BLOCKS:
             return self.block_registers[(address - 0x200) // 4]
         return 0
+
+    # A write to a configuration register: False for the ERROR response of a
+    # write while locked, which changes nothing. The model's lock is ENABLE
+    # alone, since it has no core state that outlives ENABLE.
+    def write_config_register(self, address, value):
+        value &= 0xFFFFFFFF
+        if self.enabled:
+            return False
+        if address == 0x010:
+            self.config.carrier = value & 0xFFFF
+        elif address == 0x014:
+            self.config.scale = value & 0xFFFF
+        elif address == 0x018:
+            self.config.floor = value
+        elif address == 0x01C:
+            self.config.min_blocks = value & MIN_BLOCKS_MASK
+        elif 0x100 <= address < 0x100 + 4 * BLOCKS:
+            self.config.coef_words[(address - 0x100) // 4] = value
+        else:
+            raise ValueError(f"0x{address:03x} is not a configuration register")
+        return True

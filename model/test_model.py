@@ -11,9 +11,9 @@ import traceback
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import make_cases
 from mnav_model import (BLOCKS, EMPTY, ERROR_BAD_TAG, ERROR_EXTRA, ERROR_SHORT, LAGS, MAX_LAG,
-                        SAMPLES, Config, Estimator, coarse_scores, coef_word, coherence_weight,
-                        cordic_phase, envelope, find_peak, fine_delay, interpolate, log_code,
-                        neighbour_scores, pack_sample, solve_motion)
+                        SAMPLES, STATUS_TOO_FEW_BLOCKS, Config, Estimator, coarse_scores, coef_word,
+                        coherence_weight, cordic_phase, envelope, find_peak, fine_delay, interpolate,
+                        log_code, neighbour_scores, pack_sample, solve_motion)
 
 CHECKS = []
 
@@ -139,6 +139,100 @@ def fit_status_codes():
     weights = [65535, 65535] + [0] * (BLOCKS - 2)
     assert solve_motion([4000, -4000] + [0] * (BLOCKS - 2), weights, coefficients).status == 5
     assert solve_motion([400, -400] + [0] * (BLOCKS - 2), weights, coefficients).status == 0
+
+
+@check
+def too_few_blocks_status():
+    # The known solve over 30 weighted blocks
+    gs = [256 - 16 * (n % 8) for n in range(BLOCKS)]
+    gy = [8 * (n // 8) - 20 for n in range(BLOCKS)]
+    taus = [int(s * 2.5 - y * 1.25) for s, y in zip(gs, gy)]
+    weights = [32768] * 30 + [0] * (BLOCKS - 30)
+    coefficients = list(zip(gs, gy))
+    valid = solve_motion(taus, weights, coefficients)
+    assert valid.status == 0 and valid.weighted_blocks == 30, valid
+    for min_blocks in (1, 29, 30):
+        assert solve_motion(taus, weights, coefficients, min_blocks) == valid, min_blocks
+
+    # Below MIN_BLOCKS: status 6, sway and yaw 0, count and W as computed
+    for min_blocks in (31, 48, 49, 63):
+        fit = solve_motion(taus, weights, coefficients, min_blocks)
+        assert (fit.status, fit.sway, fit.yaw) == (STATUS_TOO_FEW_BLOCKS, 0, 0), (min_blocks, fit)
+        assert (fit.total_weight, fit.weighted_blocks) == (32768 * 30, 30), fit
+
+    # All 48 weighted: 48 still fits, anything above 48 does not
+    full = solve_motion(taus, [32768] * BLOCKS, coefficients, 48)
+    assert full.status == 0 and full.weighted_blocks == BLOCKS, full
+    for min_blocks in (49, 63):
+        assert solve_motion(taus, [32768] * BLOCKS, coefficients, min_blocks).status == 6
+
+
+@check
+def too_few_blocks_order():
+    # W = 0 comes first: 3 for any MIN_BLOCKS
+    for min_blocks in (0, 1, 48, 63):
+        fit = solve_motion([500] * BLOCKS, [0] * BLOCKS, [(256, 40)] * BLOCKS, min_blocks)
+        assert fit.status == 3 and fit.weighted_blocks == 0, (min_blocks, fit)
+
+    # Singular over 10 weighted blocks: 6 above 10, 4 at or below
+    weights = [60000] * 10 + [0] * (BLOCKS - 10)
+    for min_blocks, status in ((0, 4), (10, 4), (11, 6), (48, 6), (63, 6)):
+        fit = solve_motion([500] * BLOCKS, weights, [(200, 200)] * BLOCKS, min_blocks)
+        assert fit.status == status and fit.weighted_blocks == 10, (min_blocks, fit)
+        assert (fit.sway, fit.yaw, fit.total_weight) == (0, 0, 600000), fit
+
+    # Overflow over 2 weighted blocks: 6 above 2, 5 at or below
+    coefficients = [(-6, -5), (-5, -4)] + [(0, 0)] * (BLOCKS - 2)
+    weights = [65535, 65535] + [0] * (BLOCKS - 2)
+    taus = [4000, -4000] + [0] * (BLOCKS - 2)
+    for min_blocks, status in ((0, 5), (2, 5), (3, 6), (63, 6)):
+        fit = solve_motion(taus, weights, coefficients, min_blocks)
+        assert fit.status == status and fit.weighted_blocks == 2, (min_blocks, fit)
+        assert (fit.sway, fit.yaw, fit.total_weight) == (0, 0, 131070), fit
+
+
+@check
+def too_few_blocks_packet():
+    coefficients = [coef_word(256, 8 * (n // 8) - 20) for n in range(BLOCKS)]
+    ping = [(pack_sample(100 + s % 7, s % 5), tag, 0) for s in range(SAMPLES) for tag in range(12)]
+    ping[-1] = (ping[-1][0], 11, 1)
+    packets = {}
+    for min_blocks in (0, 48, 49):
+        estimator = Estimator(Config(10240, 1638, 0, list(coefficients), min_blocks))
+        estimator.set_enable(True)
+        feed(estimator, ping)
+        packets[min_blocks] = feed(estimator, ping)
+        assert estimator.read_register(0x020) == packets[min_blocks].words[0]
+        assert estimator.read_register(0x02C) == packets[min_blocks].words[3]
+    valid, fitted, refused = packets[0], packets[48], packets[49]
+    assert valid.status == 0 and valid.words[0] >> 24 == BLOCKS, valid.words
+    assert fitted.words == valid.words
+    assert refused.status == 6 and refused.words == [(6 << 16) | (BLOCKS << 24) | 1, 0, 0,
+                                                     valid.words[3]], refused.words
+    assert refused.blocks == valid.blocks
+
+
+@check
+def registers_of_release_1_2():
+    estimator = Estimator(Config(), lanes=8)
+    assert estimator.read_register(0x000) == 0x4D4E0208
+    assert estimator.read_register(0x01C) == 0
+    assert estimator.write_config_register(0x01C, 0xFFFFFFFF)
+    assert estimator.read_register(0x01C) == 0x3F
+    assert estimator.write_config_register(0x01C, 0xFFFFFFC0)
+    assert estimator.read_register(0x01C) == 0
+    assert estimator.write_config_register(0x01C, 0x2A)
+    assert estimator.read_register(0x018) == 0 and estimator.read_register(0x020) == 0
+
+    # Locked while enabled, cleared by a fabric reset
+    estimator.set_enable(True)
+    assert not estimator.write_config_register(0x01C, 0x15)
+    assert estimator.read_register(0x01C) == 0x2A
+    estimator.set_enable(False)
+    assert estimator.write_config_register(0x01C, 0x15)
+    assert estimator.read_register(0x01C) == 0x15
+    estimator.fabric_reset()
+    assert estimator.read_register(0x01C) == 0
 
 
 def zero_ping(count=SAMPLES, extra=()):
