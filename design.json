@@ -70,7 +70,8 @@
       "+test=stream_errors",
       "+test=backpressure +seed=5",
       "+test=cases",
-      "+test=enable"
+      "+test=enable",
+      "+test=min_blocks_register+min_blocks_status"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,8 +12,10 @@ Reference model
 exact integer arithmetic. ``python3 model/make_cases.py`` writes the cases in
 ``tests/cases/`` identically on every run, and ``python3 model/test_model.py``
 checks the model (CORDIC against atan2, the review's worked delays, the tie
-rule, the weight floor at its boundary, a known solve, the status codes, the
-stream rules) and confirms that the cases are current.
+rule, the weight floor at its boundary, a known solve, the status codes,
+status 6 at and around ``MIN_BLOCKS`` and its order against 3, 4 and 5, the
+packet of a status 6 estimate, the registers of release 1.2, the stream
+rules) and confirms that the cases are current.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +52,32 @@ stream rules) and confirms that the cases are current.
      - 11
      - Short ping, extra samples and a bad tag, each giving a status 2 packet,
        then a fill and a valid estimate
+
+Every case is made with ``MIN_BLOCKS`` at its reset value 0, and its
+``.cfg.hex`` holds CARRIER, SCALE, FLOOR and COEF only, as before release
+1.2. Four cases also have a ``NAME.min_blocks.hex`` for the bench's
+``min_blocks_status`` test: runs that play the case again from its fill, each
+with its own ``MIN_BLOCKS`` and the packets that the model gives with it
+(BLOCK does not change). ``make_cases.py`` checks the status of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Weighted blocks
+     - ``MIN_BLOCKS`` and status of the estimate
+   * - ``blank``
+     - 39
+     - 40: 6; 39: 0; 48: 6; 63: 6; 0: 0
+   * - ``zero_weight``
+     - 0
+     - 1: 3
+   * - ``singular``
+     - 48
+     - 49: 6; 48: 4
+   * - ``overflow``
+     - 48
+     - 49: 6; 48: 5
 
 Testbench
 ---------
@@ -88,6 +116,33 @@ and checks the stream and AHB-Lite protocol rules by assertions.
        mid-ping. ``enable`` also reads all 48 BLOCK words over and over while
        its last estimate is posted: each word must move from its old value to
        its new one exactly once, and in block order
+   * - ``min_blocks_register``
+     - MIN_BLOCKS reads 0 after power-up, takes each of bits 5:0 at 0 and 1,
+       and reads 0 in bits 31:6 after all ones is written. Writes to the ten
+       addresses one bit away from 0x01C leave it unchanged, and their reads
+       do not return it. A core reset alone keeps it and a fabric reset
+       clears it. A write ends in ERROR and changes nothing from the write
+       that sets ENABLE until CORE_ACTIVE has fallen. ID reads version 2
+   * - ``min_blocks_status``
+     - ``blank``, ``zero_weight``, ``singular`` and ``overflow`` played from
+       their fill with each ``MIN_BLOCKS`` of their runs (table above), the
+       estimator disabled between runs: status 6 one above the weighted
+       blocks, at 48 and at 63, status 0 at the count and at 0, 3 before 6,
+       and 6 before 4 and 5. Each packet is compared on the result stream
+       and in LAST_HEADER, LAST_SWAY, LAST_YAW and LAST_WEIGHT, and BLOCK
+       with the case. The runs file is held to the status order, and the
+       test fails unless its runs give statuses 0, 3, 4, 5 and 6
+
+The ``registers`` test also writes MIN_BLOCKS in its configuration round
+trip and while locked, the reset-value checks of ``registers`` and the
+``reset_*`` tests read MIN_BLOCKS as 0 and ID as version 2, and every test
+writes MIN_BLOCKS with the rest of the configuration. The ID read at the
+start of every run checks 0x4D4E and the lane count only.
+
+The sign-off bench takes twelve runs at most, so ``design.json`` runs the two
+``min_blocks_*`` tests in one run, ``+test=min_blocks_register+min_blocks_status``:
+names joined by ``+`` run in turn, with both resets between them. Each runs
+alone as ``+test=NAME``.
 
 The bench also marks two windows for the clock gate checks below: the idle
 window of the ``idle`` run (``idle_window``), and the capture of each ping
@@ -311,8 +366,33 @@ checks, so these copies stand in for it:
 The coefficient read-back and the ``echo_tready`` check after the fabric
 reset with the core active were not seen to fail.
 
+Release 1.2 tests on the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``MIN_BLOCKS``, status 6 and ID version 2 were written from the
+interface document while the RTL was changed elsewhere, and were run on the
+release 1.1 RTL, where they must fail (``--only design,bench``). The runs
+that read the reset values fail on the ID: ``registers``, ``reset_fabric``,
+``reset_both`` and ``reset_crossing`` with ``ID reads 0x4d4e0106 ...,
+expected 0x4d4e02xx (version 2)``. With the ID version set back to 1 in a
+copy of the bench, every test of release 1.1 passes but ``registers``, which
+fails on ``MIN_BLOCKS reads 0x00000000 after configuration writes, expected
+0x0000002a``. ``min_blocks_register`` fails on its first read-back
+(``MIN_BLOCKS reads 0x00000000, expected 0x00000015``), and
+``min_blocks_status`` on the first status 6 estimate (``packet of ping 1 of
+case blank: status 0, expected 6``). In a copy of the bench that goes on after
+a failure, exactly the five runs that expect status 6 fail, each on the
+status in the packet and in LAST_HEADER, and the three of ``blank`` also on
+sway and yaw in the packet and in LAST_SWAY and LAST_YAW. The runs that
+expect 0, 3, 4 and 5 pass.
+
 Known misses
 ~~~~~~~~~~~~
 
 The clock gate checks judge the RTL only, and the idle-power figure is still
 measured only on the netlist.
+
+``singular`` and ``overflow`` weight all 48 blocks, so the bench orders status
+6 against 4 and 5 only with ``MIN_BLOCKS`` at 48 and 49; the model checks the
+order below 48 as well. No run changes ``MIN_BLOCKS`` between two processed
+pings, since it is locked while the estimator runs.

@@ -13,6 +13,7 @@ module mnav_tb;
   localparam logic [11:0] REG_CARRIER     = 12'h010;
   localparam logic [11:0] REG_SCALE       = 12'h014;
   localparam logic [11:0] REG_FLOOR       = 12'h018;
+  localparam logic [11:0] REG_MIN_BLOCKS  = 12'h01C;
   localparam logic [11:0] REG_LAST_HEADER = 12'h020;
   localparam logic [11:0] REG_LAST_SWAY   = 12'h024;
   localparam logic [11:0] REG_LAST_YAW    = 12'h028;
@@ -35,11 +36,19 @@ module mnav_tb;
   localparam logic [2:0]  ERROR_BAD_TAG        = 3'b001;
   localparam logic [2:0]  ERROR_EXTRA          = 3'b010;
   localparam logic [2:0]  ERROR_SHORT          = 3'b100;
-  localparam logic [23:0] ID_CONSTANT          = 24'h4D4E01;
+  localparam logic [15:0] ID_DESIGN            = 16'h4D4E;
+  localparam logic [7:0]  ID_VERSION           = 8'h02;
+  localparam logic [23:0] ID_CONSTANT          = {ID_DESIGN, ID_VERSION};
+  localparam logic [31:0] MIN_BLOCKS_FIELD     = 32'h0000_003F;
 
   // Packet status codes
-  localparam int STATUS_FILL       = 1;
-  localparam int STATUS_INCOMPLETE = 2;
+  localparam int STATUS_VALID          = 0;
+  localparam int STATUS_FILL           = 1;
+  localparam int STATUS_INCOMPLETE     = 2;
+  localparam int STATUS_ZERO_WEIGHT    = 3;
+  localparam int STATUS_SINGULAR       = 4;
+  localparam int STATUS_OVERFLOW       = 5;
+  localparam int STATUS_TOO_FEW_BLOCKS = 6;
 
   // Stream and case sizes
   localparam int ELEMENTS     = 12;
@@ -50,6 +59,9 @@ module mnav_tb;
   localparam int EXPECT_WORDS = 4 + BLOCKS;
   localparam int MAX_BEATS    = 65536;
   localparam int MAX_PINGS    = 32;
+  localparam int MAX_RUNS     = 8;
+  localparam int RUN_PINGS    = 2;
+  localparam int RUN_WORDS    = 1 + 4 * RUN_PINGS;
 
   // AHB-Lite codes
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
@@ -217,6 +229,13 @@ module mnav_tb;
   int          ping_start  [MAX_PINGS + 1];
   logic [2:0]  ping_errors [MAX_PINGS];
 
+  // MIN_BLOCKS is not in the case files, which are all made with its reset value 0; the
+  // min_blocks_status test takes its values and packets from NAME.min_blocks.hex
+  logic [31:0] case_min_blocks = '0;
+  logic [31:0] case_base_header [MAX_PINGS];
+  logic [31:0] min_blocks_runs  [2 + MAX_RUNS * RUN_WORDS];
+  int          min_blocks_count = 0;
+
   // AHB-Lite master
   typedef struct packed {
     logic        select;
@@ -347,6 +366,7 @@ module mnav_tb;
                        name, case_beats, case_pings));
       $readmemh({prefix, ".echo.hex"}, case_echo, 0, case_beats - 1);
       $readmemh({prefix, ".expect.hex"}, case_expect, 0, case_pings * EXPECT_WORDS - 1);
+      case_min_blocks = '0;
       case_name = name;
       analyze_case();
       note($sformatf("case %s: %0d pings, %0d beats", name, case_pings, case_beats));
@@ -436,6 +456,7 @@ module mnav_tb;
         REG_CARRIER:     return "CARRIER";
         REG_SCALE:       return "SCALE";
         REG_FLOOR:       return "FLOOR";
+        REG_MIN_BLOCKS:  return "MIN_BLOCKS";
         REG_LAST_HEADER: return "LAST_HEADER";
         REG_LAST_SWAY:   return "LAST_SWAY";
         REG_LAST_YAW:    return "LAST_YAW";
@@ -621,6 +642,7 @@ module mnav_tb;
       bus_add(REG_FLOOR, 1'b1, case_config[2]);
       for (int block = 0; block < BLOCKS; block++)
         bus_add(REG_COEF + 12'(4 * block), 1'b1, case_config[3 + block]);
+      bus_add(REG_MIN_BLOCKS, 1'b1, case_min_blocks);
       bus_run();
       expect_all_okay();
       bus_release();
@@ -633,12 +655,16 @@ module mnav_tb;
       bus_add(REG_FLOOR, 1'b0, '0);
       for (int block = 0; block < BLOCKS; block++)
         bus_add(REG_COEF + 12'(4 * block), 1'b0, '0);
+      bus_add(REG_MIN_BLOCKS, 1'b0, '0);
       bus_run();
       expect_all_okay();
       bus_release();
-      for (int index = 0; index < CONFIG_WORDS; index++) begin
+      for (int index = 0; index <= CONFIG_WORDS; index++) begin
         logic [31:0] expected;
-        expected = index < 2 ? {16'h0, case_config[index][15:0]} : case_config[index];
+        if (index == CONFIG_WORDS)
+          expected = case_min_blocks & MIN_BLOCKS_FIELD;
+        else
+          expected = index < 2 ? {16'h0, case_config[index][15:0]} : case_config[index];
         if (transfer_rdata[index] !== expected)
           fail($sformatf("%s reads 0x%08h %s, expected 0x%08h", register_name(transfers[index].address),
                          transfer_rdata[index], moment, expected));
@@ -648,11 +674,12 @@ module mnav_tb;
     // Every register at its reset value; CTRL and the IRQ_STATUS mask allow for what the test did since
     static task automatic check_reset_values(string moment, logic [31:0] ctrl = '0,
                                              logic [31:0] irq_mask = IRQ_ALL, bit tables = 1'b1);
-      logic [11:0] addresses [12];
-      logic [31:0] expected  [12];
+      logic [11:0] addresses [13];
+      logic [31:0] expected  [13];
       addresses = '{REG_ID, REG_CTRL, REG_STATUS, REG_IRQ_STATUS, REG_CARRIER, REG_SCALE, REG_FLOOR,
-                    REG_LAST_HEADER, REG_LAST_SWAY, REG_LAST_YAW, REG_LAST_WEIGHT, REG_ERRORS};
-      expected = '{'0, ctrl, '0, '0, '0, '0, '0, '0, '0, '0, '0, '0};
+                    REG_MIN_BLOCKS, REG_LAST_HEADER, REG_LAST_SWAY, REG_LAST_YAW, REG_LAST_WEIGHT,
+                    REG_ERRORS};
+      expected = '{'0, ctrl, '0, '0, '0, '0, '0, '0, '0, '0, '0, '0, '0};
 
       bus_claim();
       foreach (addresses[index])
@@ -667,12 +694,13 @@ module mnav_tb;
       bus_release();
 
       if (transfer_rdata[0][31:8] !== ID_CONSTANT)
-        fail($sformatf("ID reads 0x%08h %s", transfer_rdata[0], moment));
+        fail($sformatf("ID reads 0x%08h %s, expected 0x%hxx (version %0d)", transfer_rdata[0], moment,
+                       ID_CONSTANT, ID_VERSION));
       for (int index = 1; index < transfer_count; index++) begin
         logic [31:0] value;
         logic [31:0] want;
         value = transfer_rdata[index];
-        want = index < 12 ? expected[index] : '0;
+        want = index < 13 ? expected[index] : '0;
         if (transfers[index].address == REG_IRQ_STATUS)
           value &= irq_mask;
         if (value !== want)
@@ -681,11 +709,13 @@ module mnav_tb;
       end
     endtask
 
+    // The lane count at the start of each run; the version is held to ID_VERSION where the reset
+    // values are checked (registers, reset_*, min_blocks_register)
     static task automatic read_identity();
       logic [31:0] id;
       read_register(REG_ID, id);
-      if (id[31:8] !== ID_CONSTANT || id[7:0] < 6 || id[7:0] > 12)
-        fail($sformatf("ID reads 0x%08h, expected 0x4D4E01 and a lane count of 6 to 12", id));
+      if (id[31:16] !== ID_DESIGN || id[7:0] < 6 || id[7:0] > 12)
+        fail($sformatf("ID reads 0x%08h, expected 0x%04h in 31:16 and a lane count of 6 to 12", id, ID_DESIGN));
       lag_lanes = int'(id[7:0]);
     endtask
 
@@ -1614,7 +1644,7 @@ module mnav_tb;
 
     static task automatic run_registers();
       logic [31:0] status;
-      logic [11:0] unmapped  [10];
+      logic [11:0] unmapped  [9];
       logic [11:0] read_only [9];
       int          refused;
 
@@ -1626,6 +1656,7 @@ module mnav_tb;
       for (int index = 0; index < CONFIG_WORDS; index++)
         case_config[index] = index < 2 ? 32'(16'h1357 + 16'(index * 16'h2468))
                                        : 32'hA5C3_0000 + 32'(index * 32'h0001_0203);
+      case_min_blocks = 32'hA5C3_FFEA;
       configure();
       check_configuration("after configuration writes");
 
@@ -1662,6 +1693,7 @@ module mnav_tb;
       write_refused(REG_CARRIER, 32'h0000_0777);
       write_refused(REG_SCALE, 32'h0000_0888);
       write_refused(REG_FLOOR, 32'h9999_9999);
+      write_refused(REG_MIN_BLOCKS, 32'h0000_0015);
       check_configuration("after writes refused while enabled");
 
       // Clear ENABLE; the lock holds until the core has stopped
@@ -1816,7 +1848,7 @@ module mnav_tb;
 
       // Unmapped addresses and read-only registers
       note("unmapped addresses and read-only registers");
-      unmapped = '{12'h01C, 12'h034, 12'h0FC, 12'h1C0, 12'h1FC, 12'h2C0, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+      unmapped = '{12'h034, 12'h0FC, 12'h1C0, 12'h1FC, 12'h2C0, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
       foreach (unmapped[index]) begin
         check_register(unmapped[index], '0, "(unmapped)");
         write_register(unmapped[index], 32'hFFFF_FFFF);
@@ -1827,7 +1859,7 @@ module mnav_tb;
                     REG_ERRORS, REG_BLOCK, REG_BLOCK + 12'(4 * 47)};
       foreach (read_only[index])
         write_register(read_only[index], 32'h5A5A_5A5A);
-      read_identity();
+      check_register(REG_ID, {ID_CONSTANT, 8'(lag_lanes)}, "after a write to it");
       check_register(REG_STATUS, '0, "after a write to it");
       check_last_registers(short_packet(0), short_ping_errors(0), 1'b1, "after writes to read-only registers");
       check_blocks_against("after writes to read-only registers");
@@ -1969,6 +2001,236 @@ module mnav_tb;
       check_blocks_against("while ENABLE is clear");
       enable_core();
       fill_and_watch(3, "after ENABLE was set again");
+    endtask
+
+    // MIN_BLOCKS: reset value, read-back of bits 5:0, decode, the lock, both resets, and the ID version
+    static task automatic run_min_blocks_register();
+      logic [31:0] writes     [7];
+      logic [11:0] neighbours [10];
+      logic [31:0] id;
+      logic [31:0] value;
+      logic [31:0] held;
+
+      note("MIN_BLOCKS reset value");
+      check_register(REG_MIN_BLOCKS, '0, "after power-up");
+
+      // Each bit 5:0 taken at 0 and 1; bits 31:6 are not stored and read 0
+      note("MIN_BLOCKS read-back, bits 31:6 read 0");
+      writes = '{32'h0000_0015, 32'h0000_002A, 32'hFFFF_FFFF, 32'hFFFF_FFC0, 32'h0000_0030,
+                 32'h5555_5540, 32'h0000_0001};
+      foreach (writes[index]) begin
+        write_register(REG_MIN_BLOCKS, writes[index]);
+        check_register(REG_MIN_BLOCKS, writes[index] & MIN_BLOCKS_FIELD,
+                       $sformatf("after writing 0x%08h", writes[index]));
+      end
+
+      // Every address one bit away from 0x01C: a write there leaves MIN_BLOCKS alone, and a read
+      // there does not return it
+      note("MIN_BLOCKS decode against the addresses one bit away");
+      held = 32'h0000_002A;
+      write_register(REG_MIN_BLOCKS, held);
+      foreach (neighbours[index])
+        neighbours[index] = REG_MIN_BLOCKS ^ (12'h004 << index);
+      foreach (neighbours[index]) begin
+        if (neighbours[index] != REG_IRQ_STATUS) begin
+          write_register(neighbours[index], 32'h1234_5615);
+          check_register(REG_MIN_BLOCKS, held, $sformatf("after a write to %s", register_name(neighbours[index])));
+        end
+      end
+      foreach (neighbours[index]) begin
+        logic [31:0] expected;
+        case (neighbours[index])
+          REG_FLOOR, REG_COEF + 12'(4 * 7): expected = 32'h1234_5615;
+          REG_SCALE:                        expected = 32'h0000_5615;
+          default:                          expected = '0;
+        endcase
+        if (neighbours[index] != REG_IRQ_STATUS)
+          check_register(neighbours[index], expected, "after writes to MIN_BLOCKS and its neighbours");
+      end
+      check_register(REG_MIN_BLOCKS, held, "after reads of its neighbours");
+
+      // A core reset alone keeps the registers of the slave
+      note("a core reset alone keeps MIN_BLOCKS");
+      core_reset(core_reset_length());
+      forget_pings();
+      repeat (SETTLE_HCLK) @(posedge hclk);
+      check_register(REG_MIN_BLOCKS, held, "after a core reset");
+      write_register(REG_IRQ_STATUS, IRQ_CORE_RESET);
+
+      // Locked from the write that sets ENABLE until CORE_ACTIVE has fallen
+      note("MIN_BLOCKS locked while the estimator runs");
+      bus_claim();
+      bus_add(REG_CTRL, 1'b1, CTRL_ENABLE | CTRL_IRQ_EN);
+      bus_add(REG_CTRL, 1'b0, '0, SIZE_WORD, TRANS_IDLE);
+      bus_add(REG_MIN_BLOCKS, 1'b1, 32'h0000_0015);
+      bus_add(REG_MIN_BLOCKS, 1'b0, '0);
+      bus_run();
+      expect_okay(0);
+      expect_error(2);
+      expect_okay(3);
+      value = transfer_rdata[3];
+      bus_release();
+      if (value !== held)
+        fail($sformatf("MIN_BLOCKS reads 0x%08h after a write refused right after ENABLE was set, expected 0x%08h",
+                       value, held));
+      wait_core_active(1'b1, "after ENABLE was set");
+      foreach (writes[index]) begin
+        write_refused(REG_MIN_BLOCKS, writes[index]);
+        check_register(REG_MIN_BLOCKS, held, $sformatf("after writing 0x%08h while locked", writes[index]));
+      end
+      write_refused(REG_MIN_BLOCKS, '0);
+      check_register(REG_MIN_BLOCKS, held, "after writing 0 while locked");
+      bus_claim();
+      bus_add(REG_CTRL, 1'b1, CTRL_IRQ_EN);
+      bus_add(REG_CTRL, 1'b0, '0, SIZE_WORD, TRANS_IDLE);
+      bus_add(REG_MIN_BLOCKS, 1'b1, 32'h0000_0015);
+      bus_run();
+      expect_okay(0);
+      expect_error(2);
+      bus_release();
+      check_register(REG_MIN_BLOCKS, held, "after a write refused before CORE_ACTIVE fell");
+      wait_core_active(1'b0, "after ENABLE was cleared");
+      write_register(REG_MIN_BLOCKS, 32'h0000_0015);
+      check_register(REG_MIN_BLOCKS, 32'h0000_0015, "after the lock was released");
+
+      // A fabric reset clears it
+      note("a fabric reset clears MIN_BLOCKS");
+      fabric_reset(FABRIC_RESET_MIN);
+      repeat (SETTLE_HCLK) @(posedge hclk);
+      check_register(REG_MIN_BLOCKS, '0, "after a fabric reset");
+      check_reset_values("after a fabric reset");
+
+      note("ID version");
+      read_register(REG_ID, id);
+      if (id[15:8] !== ID_VERSION)
+        fail($sformatf("ID reads 0x%08h: version %0d, expected %0d", id, id[15:8], ID_VERSION));
+      if (id !== {ID_CONSTANT, 8'(lag_lanes)})
+        fail($sformatf("ID reads 0x%08h, expected 0x%08h", id, {ID_CONSTANT, 8'(lag_lanes)}));
+    endtask
+
+    // The MIN_BLOCKS runs of the loaded case, held to the status order of the interface document
+    static task automatic load_min_blocks_runs(string name);
+      string path;
+      path = {"tests/cases/", name, ".min_blocks.hex"};
+      require_file(path);
+      if (case_pings != RUN_PINGS)
+        fail($sformatf("case %s has %0d pings, a MIN_BLOCKS run plays %0d", name, case_pings, RUN_PINGS));
+      foreach (min_blocks_runs[index])
+        min_blocks_runs[index] = '0;
+      $readmemh(path, min_blocks_runs);
+      min_blocks_count = int'(min_blocks_runs[0]);
+      if (min_blocks_count < 1 || min_blocks_count > MAX_RUNS)
+        fail($sformatf("%s gives %0d runs, the bench holds 1 to %0d", path, min_blocks_count, MAX_RUNS));
+      if (min_blocks_runs[1 + min_blocks_count * RUN_WORDS] !== 32'(min_blocks_count))
+        fail($sformatf("%s does not end its %0d runs of %0d words with their count", path, min_blocks_count,
+                       RUN_WORDS));
+      for (int ping = 0; ping < case_pings; ping++)
+        case_base_header[ping] = case_expect[ping * EXPECT_WORDS];
+
+      for (int run = 0; run < min_blocks_count; run++) begin
+        int          base;
+        logic [31:0] min_blocks;
+        base = 1 + run * RUN_WORDS;
+        min_blocks = min_blocks_runs[base];
+        if ((min_blocks & ~MIN_BLOCKS_FIELD) != 0)
+          fail($sformatf("%s run %0d: MIN_BLOCKS %0d does not fit bits 5:0", path, run, min_blocks));
+        for (int ping = 0; ping < case_pings; ping++) begin
+          logic [31:0] header;
+          logic [31:0] weight;
+          int          base_status;
+          int          want;
+          header = min_blocks_runs[base + 1 + 4 * ping];
+          weight = min_blocks_runs[base + 4 + 4 * ping];
+          base_status = int'(case_base_header[ping][19:16]);
+          if (!is_processed(base_status))
+            want = base_status;
+          else if (weight == 0)
+            want = STATUS_ZERO_WEIGHT;
+          else if (32'(header[31:24]) < min_blocks)
+            want = STATUS_TOO_FEW_BLOCKS;
+          else
+            want = base_status;
+          if (int'(header[19:16]) != want || header[31:24] !== case_base_header[ping][31:24] ||
+              header[15:0] !== case_base_header[ping][15:0] ||
+              weight !== case_expect[ping * EXPECT_WORDS + 3])
+            fail($sformatf("%s run %0d ping %0d: header 0x%08h and W %0d against 0x%08h in %s.expect.hex, MIN_BLOCKS %0d gives status %0d",
+                           path, run, ping, header, weight, case_base_header[ping], name, min_blocks, want));
+        end
+      end
+    endtask
+
+    // Set the expected packets of one MIN_BLOCKS run; BLOCK stays as the case file gives it
+    static function automatic void take_min_blocks_run(int run);
+      int base;
+      base = 1 + run * RUN_WORDS;
+      case_min_blocks = min_blocks_runs[base];
+      for (int ping = 0; ping < case_pings; ping++)
+        for (int index = 0; index < 4; index++)
+          case_expect[ping * EXPECT_WORDS + index] = min_blocks_runs[base + 1 + 4 * ping + index];
+    endfunction
+
+    // Each case again from its fill with MIN_BLOCKS at the values of its runs file. The estimate's
+    // packet is compared on the result stream and in LAST_*, and BLOCK with the case file.
+    static task automatic run_min_blocks_status();
+      string       names [4];
+      int          seen  [7];
+      bit          enabled;
+      logic [31:0] value;
+      names = '{"blank", "zero_weight", "singular", "overflow"};
+      foreach (seen[status])
+        seen[status] = 0;
+      enabled = 1'b0;
+      foreach (names[index]) begin
+        load_case(names[index]);
+        load_min_blocks_runs(names[index]);
+        for (int run = 0; run < min_blocks_count; run++) begin
+          int status;
+          if (enabled)
+            disable_core();
+          forget_pings();
+          take_min_blocks_run(run);
+          status = expected_status(case_pings - 1);
+          configure();
+
+          // The register's own checks are min_blocks_register's; here its value is only shown
+          read_register(REG_MIN_BLOCKS, value);
+          note($sformatf("case %s run %0d: MIN_BLOCKS %0d (reads 0x%08h), %0d weighted blocks, status %0d expected",
+                         case_name, run, case_min_blocks, value, case_expect[(case_pings - 1) * EXPECT_WORDS][31:24],
+                         status));
+          enable_core();
+          enabled = 1'b1;
+          play_pings(0, case_pings - 1, 0, 1'b1, 0, 1'b1);
+          seen[status]++;
+        end
+      end
+
+      // The runs must reach status 6 and each status it is ordered against
+      foreach (seen[status])
+        if (status != STATUS_FILL && status != STATUS_INCOMPLETE && seen[status] == 0)
+          fail($sformatf("no MIN_BLOCKS run gives a status %0d estimate", status));
+      note($sformatf("estimates with status 0, 3, 4, 5, 6: %0d, %0d, %0d, %0d, %0d", seen[STATUS_VALID],
+                     seen[STATUS_ZERO_WEIGHT], seen[STATUS_SINGULAR], seen[STATUS_OVERFLOW],
+                     seen[STATUS_TOO_FEW_BLOCKS]));
+    endtask
+
+    // One test by name
+    static task automatic run_test(string name);
+      case (name)
+        "workload":            run_workload();
+        "idle":                run_idle();
+        "reset_core":          run_reset_core();
+        "reset_fabric":        run_reset_fabric();
+        "reset_both":          run_reset_both();
+        "reset_crossing":      run_reset_crossing();
+        "registers":           run_registers();
+        "stream_errors":       run_stream_errors();
+        "backpressure":        run_backpressure();
+        "cases":               run_cases();
+        "enable":              run_enable();
+        "min_blocks_register": run_min_blocks_register();
+        "min_blocks_status":   run_min_blocks_status();
+        default:               fail($sformatf("no test named %s", name));
+      endcase
     endtask
 
   endclass
@@ -2173,9 +2435,23 @@ module mnav_tb;
     Bench::fail("watchdog: the run took too long");
   end
 
+  // +test=NAME, or several names joined by '+' that run in turn in one run, with both resets between
+  string test_list = "workload";
+  string tests [$];
+
   initial begin : main
     $timeformat(-9, 1, " ns", 12);
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
+    begin
+      int start;
+      start = 0;
+      for (int index = 0; index <= test_list.len(); index++)
+        if (index == test_list.len() || test_list.getc(index) == "+") begin
+          tests.push_back(test_list.substr(start, index - 1));
+          start = index + 1;
+        end
+    end
+    test_name = tests[0];
     void'($value$plusargs("case=%s", case_filter));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -2218,20 +2494,19 @@ module mnav_tb;
     Bench::read_identity();
     Bench::note($sformatf("design has %0d lag lanes", lag_lanes));
 
-    case (test_name)
-      "workload":       Bench::run_workload();
-      "idle":           Bench::run_idle();
-      "reset_core":     Bench::run_reset_core();
-      "reset_fabric":   Bench::run_reset_fabric();
-      "reset_both":     Bench::run_reset_both();
-      "reset_crossing": Bench::run_reset_crossing();
-      "registers":      Bench::run_registers();
-      "stream_errors":  Bench::run_stream_errors();
-      "backpressure":   Bench::run_backpressure();
-      "cases":          Bench::run_cases();
-      "enable":         Bench::run_enable();
-      default:          Bench::fail($sformatf("no test named %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        repeat (4) @(posedge clk);
+        Bench::expect_no_packets("at the end of the test");
+        Bench::note($sformatf("done; both resets, then %s", tests[index]));
+        Bench::both_resets(Bench::both_reset_cycles());
+        Bench::forget_pings();
+        repeat (SETTLE_HCLK) @(posedge hclk);
+        Bench::write_register(REG_IRQ_STATUS, IRQ_ALL);
+        test_name = tests[index];
+      end
+      Bench::run_test(tests[index]);
+    end
 
     repeat (4) @(posedge clk);
     Bench::expect_no_packets("at the end of the run");
