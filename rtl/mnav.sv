@@ -88,6 +88,7 @@ module mnav #(
   logic [15:0]         cfg_carrier;
   logic [15:0]         cfg_scale;
   logic [31:0]         cfg_floor;
+  logic [5:0]          cfg_min_blocks;
   logic [5:0]          coef_index;
   logic [31:0]         coef_word;
   logic                coef_write;
@@ -466,6 +467,7 @@ module mnav #(
     .cfg_carrier       (cfg_carrier),
     .cfg_scale         (cfg_scale),
     .cfg_floor         (cfg_floor),
+    .cfg_min_blocks    (cfg_min_blocks),
     .coef_index        (coef_index),
     .coef_word         (coef_word),
     .blk_post_valid    (blk_post_valid),
@@ -564,6 +566,7 @@ module mnav #(
     .cfg_carrier    (cfg_carrier),
     .cfg_scale      (cfg_scale),
     .cfg_floor      (cfg_floor),
+    .cfg_min_blocks (cfg_min_blocks),
     .coef_write     (coef_write),
     .coef_address   (coef_address),
     .coef_read_word (coef_read_word),

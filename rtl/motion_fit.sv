@@ -26,6 +26,7 @@ module motion_fit #(
   input  logic [15:0]                 cfg_carrier,
   input  logic [15:0]                 cfg_scale,
   input  logic [31:0]                 cfg_floor,
+  input  logic [5:0]                  cfg_min_blocks,
   output logic [5:0]                  coef_index,
   input  logic [31:0]                 coef_word,
 
@@ -56,6 +57,7 @@ module motion_fit #(
   localparam logic [2:0] STATUS_ZERO_WEIGHT = 3'd3;
   localparam logic [2:0] STATUS_SINGULAR = 3'd4;
   localparam logic [2:0] STATUS_OVERFLOW = 3'd5;
+  localparam logic [2:0] STATUS_FEW_BLOCKS = 3'd6;
 
   localparam int A11 = 0;
   localparam int A12 = 1;
@@ -160,6 +162,8 @@ module motion_fit #(
   logic [QUOTIENT_WIDTH-1:0] quotient;
   logic [QUOTIENT_WIDTH-1:0] sway;
   logic [QUOTIENT_WIDTH-1:0] yaw;
+  logic too_few_blocks;
+  logic [2:0] packet_status;
   logic fit_valid;
 
   // Gate the fit clock
@@ -554,14 +558,30 @@ module motion_fit #(
   assign blk_post_tau = tau;
   assign blk_post_w = weight;
 
+  // Judge the block count
+  // The count is compared at the packet, not in SOLVE, so the sequence and the
+  // status register stay as they were and a ping that fails the count still
+  // runs its whole fit. Both inputs are settled by PACKET, because the count is
+  // final after block 47 and MIN_BLOCKS is locked while the core runs. A
+  // fabric reset clears MIN_BLOCKS a few cycles ahead of the abort, so a
+  // packet handed over in that window may be judged against 0.
+  assign too_few_blocks = weighted_blocks < cfg_min_blocks;
+
+  always_comb begin
+    packet_status = status;
+    if (too_few_blocks && (status == STATUS_VALID || status == STATUS_SINGULAR || status == STATUS_OVERFLOW)) begin
+      packet_status = STATUS_FEW_BLOCKS;
+    end
+  end
+
   // Hand the packet over
   assign handover = state == PACKET && pkt_ready && !abort;
-  assign fit_valid = status == STATUS_VALID;
+  assign fit_valid = packet_status == STATUS_VALID;
 
   assign pkt_post_valid = handover;
   assign ping_done = handover;
   assign pkt_post_errors = errors;
-  assign pkt_post_words[0] = {2'b0, weighted_blocks, 5'b0, status, sequence_number};
+  assign pkt_post_words[0] = {2'b0, weighted_blocks, 5'b0, packet_status, sequence_number};
   assign pkt_post_words[1] = fit_valid ? sway : '0;
   assign pkt_post_words[2] = fit_valid ? yaw : '0;
   assign pkt_post_words[3] = QUOTIENT_WIDTH'(weight_sum);
@@ -569,5 +589,8 @@ module motion_fit #(
   // Check the ping and block handshakes
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) ping_start |-> state == IDLE);
   block_index_in_range: assert property (@(posedge clk) disable iff (!rst_n) accept |-> blk_index <= 6'(LAST_BLOCK));
+
+  // Check that the status register never holds a packet-only code
+  status_below_few_blocks: assert property (@(posedge clk) disable iff (!rst_n) status < STATUS_FEW_BLOCKS);
 
 endmodule

@@ -23,6 +23,7 @@ module register_file #(
   output logic [15:0]       cfg_carrier,
   output logic [15:0]       cfg_scale,
   output logic [31:0]       cfg_floor,
+  output logic [5:0]        cfg_min_blocks,
   output logic              coef_write,
   output logic [5:0]        coef_address,
   input  logic [31:0]       coef_read_word,
@@ -49,6 +50,7 @@ module register_file #(
   localparam logic [WORD_BITS-1:0] WORD_CARRIER     = 10'h004;
   localparam logic [WORD_BITS-1:0] WORD_SCALE       = 10'h005;
   localparam logic [WORD_BITS-1:0] WORD_FLOOR       = 10'h006;
+  localparam logic [WORD_BITS-1:0] WORD_MIN_BLOCKS  = 10'h007;
   localparam logic [WORD_BITS-1:0] WORD_LAST_HEADER = 10'h008;
   localparam logic [WORD_BITS-1:0] WORD_LAST_SWAY   = 10'h009;
   localparam logic [WORD_BITS-1:0] WORD_LAST_YAW    = 10'h00A;
@@ -57,7 +59,7 @@ module register_file #(
   localparam logic [3:0]           PAGE_COEF        = 4'h1;
   localparam logic [3:0]           PAGE_BLOCK       = 4'h2;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D4E, 8'h01, 8'(LAG_LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4D4E, 8'h02, 8'(LAG_LANES)};
   localparam logic [3:0]  STATUS_INCOMPLETE = 4'd2;
   localparam logic [1:0]  TRANS_NONSEQ = 2'b10;
   localparam logic [1:0]  TRANS_SEQ = 2'b11;
@@ -87,6 +89,7 @@ module register_file #(
   logic                 carrier_select;
   logic                 scale_select;
   logic                 floor_select;
+  logic                 min_blocks_select;
   logic [3:0]           last_select;
   logic                 errors_select;
   logic                 coef_select;
@@ -117,7 +120,8 @@ module register_file #(
   // A CTRL write still in its data phase counts with its new ENABLE, so a
   // configuration write that directly follows the enabling write is refused.
   assign malformed = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00);
-  assign locked_target = (word == WORD_CARRIER) | (word == WORD_SCALE) | (word == WORD_FLOOR) | coef_target;
+  assign locked_target = (word == WORD_CARRIER) | (word == WORD_SCALE) | (word == WORD_FLOOR)
+                       | (word == WORD_MIN_BLOCKS) | coef_target;
   assign enable_next = (write_pending & (write_word == WORD_CTRL)) ? ahb_hwdata[0] : ctrl_enable;
   assign refuse = malformed | (ahb_hwrite & locked_target & (enable_next | core_active));
 
@@ -181,6 +185,7 @@ module register_file #(
       carrier_select <= 1'b0;
       scale_select <= 1'b0;
       floor_select <= 1'b0;
+      min_blocks_select <= 1'b0;
       last_select <= '0;
       errors_select <= 1'b0;
       coef_select <= 1'b0;
@@ -194,6 +199,7 @@ module register_file #(
       carrier_select <= read_next & (word == WORD_CARRIER);
       scale_select <= read_next & (word == WORD_SCALE);
       floor_select <= read_next & (word == WORD_FLOOR);
+      min_blocks_select <= read_next & (word == WORD_MIN_BLOCKS);
       last_select[0] <= read_next & (word == WORD_LAST_HEADER);
       last_select[1] <= read_next & (word == WORD_LAST_SWAY);
       last_select[2] <= read_next & (word == WORD_LAST_YAW);
@@ -220,6 +226,7 @@ module register_file #(
                 | ({32{carrier_select}} & {16'd0, cfg_carrier})
                 | ({32{scale_select}} & {16'd0, cfg_scale})
                 | ({32{floor_select}} & cfg_floor)
+                | ({32{min_blocks_select}} & {26'd0, cfg_min_blocks})
                 | ({32{errors_select}} & {29'd0, errors});
     for (int n = 0; n < 4; n++) begin
       system_data |= {32{last_select[n]}} & last[n];
@@ -243,6 +250,7 @@ module register_file #(
       cfg_carrier <= '0;
       cfg_scale <= '0;
       cfg_floor <= '0;
+      cfg_min_blocks <= '0;
     end else if (write_pending) begin
       if (write_word == WORD_CTRL) begin
         ctrl_enable <= ahb_hwdata[0];
@@ -256,6 +264,9 @@ module register_file #(
       end
       if (write_word == WORD_FLOOR) begin
         cfg_floor <= ahb_hwdata;
+      end
+      if (write_word == WORD_MIN_BLOCKS) begin
+        cfg_min_blocks <= ahb_hwdata[5:0];
       end
     end
   end
@@ -352,7 +363,7 @@ module register_file #(
 
   one_read_select: assert property (
     @(posedge hclk) disable iff (!ahb_hresetn) $onehot0({id_select, ctrl_select, status_select, irq_status_select, carrier_select,
-                              scale_select, floor_select, last_select, errors_select, coef_select,
-                              block_select}));
+                              scale_select, floor_select, min_blocks_select, last_select, errors_select,
+                              coef_select, block_select}));
 
 endmodule

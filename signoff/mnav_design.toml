@@ -57,8 +57,8 @@ reason = "the held result words load only while their handshake is idle and are 
 # Configuration
 [[crossing]]
 scheme = "static"
-from = ["u_register_file.cfg_floor", "u_coefficient_table.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
-reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE is set ends with an ERROR response and changes nothing"
+from = ["u_register_file.cfg_floor", "u_register_file.cfg_min_blocks", "u_coefficient_table.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
+reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE or CORE_ACTIVE is set ends with an ERROR response and changes nothing, and CORE_ACTIVE falls only after the core has stopped"
 
 # AHB-Lite transfer type
 [[allow]]
