@@ -561,11 +561,19 @@ module motion_fit #(
   // Judge the block count
   // The count is compared at the packet, not in SOLVE, so the sequence and the
   // status register stay as they were and a ping that fails the count still
-  // runs its whole fit. Both inputs are settled by PACKET, because the count is
-  // final after block 47 and MIN_BLOCKS is locked while the core runs. A
-  // fabric reset clears MIN_BLOCKS a few cycles ahead of the abort, so a
-  // packet handed over in that window may be judged against 0.
-  assign too_few_blocks = weighted_blocks < cfg_min_blocks;
+  // runs its whole fit. The compare is registered, so that its six-bit borrow
+  // and the packet's status select each have a cycle. Both inputs are settled
+  // long before PACKET, because the count is final after block 47's first fit
+  // step and MIN_BLOCKS is locked while the core runs. A fabric reset clears
+  // MIN_BLOCKS a few cycles ahead of the abort, so a packet handed over in
+  // that window may be judged against 0.
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      too_few_blocks <= 1'b0;
+    end else begin
+      too_few_blocks <= weighted_blocks < cfg_min_blocks;
+    end
+  end
 
   always_comb begin
     packet_status = status;
