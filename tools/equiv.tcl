@@ -46,6 +46,9 @@ proc copy_without_scan_outputs {from to} {
     regsub -all {\mscan_out\s*,\s*} $text {} text
     regsub -all {,\s*scan_out\s*\)} $text {)} text
     regsub -all {output\s+\[7:0\]\s+scan_out\s*;} $text {wire [7:0] scan_out;} text
+    # Antenna diodes have no logic, and each layout places its own, which
+    # would stand as boxes with no partner when two layouts are compared
+    regsub -all {\n\s*sky130_fd_sc_hd__diode_2\s+\S+\s*\([^;]*\);} $text "\n" text
     set out [open $to w]
     puts -nonewline $out $text
     close $out
