@@ -25,6 +25,13 @@ $(BASE_PLACES): $(BUILD)/2_floorplan.odb ;
 # Lay out the base first where its database is missing
 $(ECO_BASE_DB):
 	$(MAKE) REVISION=base layout
+
+# The change takes the spares that the base's change took, which its stage
+# writes beside the base's database even where it stops
+15_change_input += $(BUILD_ROOT)/change_spares.tcl
+$(BUILD_ROOT)/change_spares.tcl:
+	-$(MAKE) REVISION=base $(BUILD_ROOT)/15_change.odb
+	@[ -f $@ ] || { echo "change: the base's change wrote no $@"; exit 1; }
 endif
 
 # Equivalence of the narrow revision's changed netlist to the base's
