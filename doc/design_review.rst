@@ -367,3 +367,17 @@ written with the RTL.
        flip-flops, and the chain table in the integration notes is written
        again from that layout.
      - The scan stitching of a layout run
+
+The design took these cases otherwise. Case 18: the pre-change database of
+release 1.2 holds spare cells (plan, Spare cells), and the change is made on
+them in metal, so no new layout of the base is made and the new flip-flops
+are spares on the bus gate's and the fit gate's existing trees. Case 22:
+the fit's state machine and status register stay as they were, and the
+packet's status is formed from the status register and the compare, so a
+status 6 ping runs its whole fit and takes a status 0 ping's latency, within
+the bound; this keeps the change to gates on the packet's path. Case 24:
+the compare is registered on the fit clock (``too_few_blocks``) every cycle
+rather than in fit step 1, and its flag is read at the handover; the
+fabric-reset window of the case remains and no run covers it. Case 29: the
+spare flip-flops that the change uses stay out of the scan chains, because
+the chains and the shift test are not rewired in metal (release notes).

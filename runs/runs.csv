@@ -139,8 +139,11 @@ r137,narrow,1576a51,10_global_route (ECO of r136; stopped by hand for r139),,,,,
 r138,base,1576a51,15_change trial on r136 (ahb_hrdata[9] -1.76 ns; scratch),,,0.114,,,40009,,024-spare-cells.rst
 r139,base,1576a51,sign-off partial FAIL (read terms at the bus island; 627 spares; 1 pin at 1.512 ns slew; idle 14.9%),0.296,0.000,0.118,,,40009,,024-spare-cells.rst
 r140,base,1576a51,sign-off partial (r139 with the ECO's slew margin at 20%; idle 14.9%),0.478,0.000,0.118,,,40009,31.6,024-spare-cells.rst
-r141,base,1576a51,15_change trial on r140 (sign-off slack passes; electrical 58 pins over; scratch),0.240,0.000,0.118,,,40009,,024-spare-cells.rst
+r141,base,c052446,15_change trial on r140 (sign-off slack passes; electrical 58 pins over; scratch),0.240,0.000,0.118,,,39858,,025-metal-only-change.rst
 r142,narrow,1576a51,sign-off partial FAIL (ECO of r140; electrical: 2 pins at 1.513 and 1.509 ns and 1 at 199.3 fF; idle 14.8%),0.647,0.000,0.116,,,40009,35.9,024-spare-cells.rst
 r143,base,1576a51,13_eco (r140 with no pin allowed within 3% of the slew limit; stopped on 1 pin after 4 rounds; scratch),,,,,,40009,,024-spare-cells.rst
 r144,base,1576a51,13_eco (within 2% and six rounds; stopped on 1 pin; scratch),,,,,,40009,,024-spare-cells.rst
 r145,base,1576a51,13_eco (within 3% and six rounds; stopped on 1 pin; scratch),,,,,,40009,,024-spare-cells.rst
+r146,narrow,c052446,15_change trial on r142 (own spares; changed paths -1.41 ns; 78 pins over a limit; scratch),,,0.108,,,39858,,025-metal-only-change.rst
+r147,narrow,c052446,15_change trial on r142 (the base's spares; changed paths -0.39 ns; 64 pins over; its netlist equals r148's),,,0.108,,,39858,,025-metal-only-change.rst
+r148,base,c052446,15_change trial on r140 (final patch; 88 spares; changed paths -0.13 ns; 32 pins over a limit; scratch),,,0.119,,,39858,,025-metal-only-change.rst
