@@ -352,7 +352,8 @@ signoff-revision: $(CHANGE_SYNTH_DIR)/$(DESIGN).v $(BUILD)/change/final.def $(BU
 # corner's parasitics from its sign-off run
 own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) check-spare-cells-bad || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-spare-cells-bad || status=1; \
 	$(MAKE) check-npc NPC_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-four-state-netlist check-scan check-netlist-names NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \

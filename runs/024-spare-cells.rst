@@ -99,4 +99,81 @@ no output of the netlist is constant, and the equivalence check leaves
 logic that reaches no output out of its compare points. The narrow
 revision's frozen check keeps its ``logic`` item, since the narrow revision
 takes the spares with the rest of the base's netlist; the clean run below
-judges it.
+passes it.
+
+Sign-off of the pre-change database
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``d26ed2e``
+(85 min) rebuilt both layouts byte for byte as recorded in
+``eco/base_checksums.txt`` and ``eco/narrow_checksums.txt``, the same as
+r140 and r142::
+
+    SIGNOFF OPEN mnav (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN mnav_narrow (not signed off): 27 passed; open: electrical, goals; not applicable: lock, rebuilt, levels, faults, record
+    PASS  frozen       4 of 4 items passed, 453 s
+    check spare_cells          pass  541 spares, 0 in use, 0 not fixed
+
+The base (r149) is open on its die area alone, and the narrow revision
+(r150) on its die area and height and on the three electrical pins listed
+in ``signoff/pending``. The narrow revision's frozen check passes with its
+``logic`` item, and no sign-off setting was needed for the spares. The own
+checks pass but for utilization (listed), and the flow's extraction reads
+the 200 worst endpoints 0.216 and 0.234 ns worse than sign-off's
+parasitics on average. ``check-spare-cells-bad`` did not run in the clean
+run, because it shared a make call with the failing utilization check; run
+by hand in the clean clone, it failed as it should.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 1.1 (r127)
+     - Base, spares (r149)
+     - Narrow, 1.1 (r128)
+     - Narrow, spares (r150)
+   * - Spare cells and area
+     - 0
+     - 627 cells, 4,912 um2
+     - 0
+     - 627 cells, 4,912 um2
+   * - Cell area (sign-off)
+     - 534,937 um2
+     - 548,617 um2
+     - 537,444 um2
+     - 545,929 um2
+   * - Utilization
+     - 30.8%
+     - 31.6%
+     - 35.4%
+     - 35.9%
+   * - Leakage at tt
+     - 0.15976 mW
+     - 0.15977 mW
+     - 0.15976 mW
+     - 0.15977 mW
+   * - Idle power, share of full load
+     - 14.5% (5.184 of 35.818 mW)
+     - 14.9% (5.344 of 35.866 mW)
+     - 14.8% (5.243 of 35.427 mW)
+     - 14.8% (5.237 of 35.416 mW)
+   * - Global route overflow
+     - 21,847 tracks
+     - 16,417 tracks
+     - 21,785 tracks
+     - 21,843 tracks
+   * - Setup at ss, hold at ff
+     - +0.297, +0.125 ns
+     - +0.478, +0.118 ns
+     - +0.510, +0.129 ns
+     - +0.647, +0.116 ns
+
+The spares add 4,912 um2 of their own and about 8,800 um2 of repair
+buffers that the moved placement drew. Their leakage is a few nW: tied low,
+the spares sit in a state that leaks little. Idle power follows the clock
+trees, which the spares move, more than the spares themselves: the base
+rose by 0.4 point, to 0.1 point under the limit, and the narrow revision
+kept 14.8%.

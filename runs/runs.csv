@@ -147,3 +147,5 @@ r145,base,1576a51,13_eco (within 3% and six rounds; stopped on 1 pin; scratch),,
 r146,narrow,c052446,15_change trial on r142 (own spares; changed paths -1.41 ns; 78 pins over a limit; scratch),,,0.108,,,39858,,025-metal-only-change.rst
 r147,narrow,c052446,15_change trial on r142 (the base's spares; changed paths -0.39 ns; 64 pins over; its netlist equals r148's),,,0.108,,,39858,,025-metal-only-change.rst
 r148,base,c052446,15_change trial on r140 (final patch; 88 spares; changed paths -0.13 ns; 32 pins over a limit; scratch),,,0.119,,,39858,,025-metal-only-change.rst
+r149,base,1576a51,sign-off (make signoff from a clean clone at d26ed2e; SIGNOFF OPEN with the die area; pre-change database of 1.2; equal to r140; idle 14.9%),0.478,0.000,0.118,16417,0,40009,31.6,024-spare-cells.rst
+r150,narrow,1576a51,sign-off (ECO of r149; clean clone at d26ed2e; SIGNOFF OPEN with the die area and height and 3 electrical pins listed; frozen logic passes; idle 14.8%; equal to r142),0.647,0.000,0.116,21843,0,40009,35.9,024-spare-cells.rst
