@@ -9,7 +9,9 @@ change onto those spares and routes only the touched nets. Release 1.1
 stays buildable from ``7263a21``.
 
 This note describes the state at the commit that last changes it. The first
-part is done and signed off (below). The second part is not closed: the
+part is done: a clean run of its commit ``d26ed2e`` gives SIGNOFF OPEN for
+both revisions (r149, r150), on the outline goals and, on the narrow
+revision, three electrical pins 1% over their limits, all listed. The second part is not closed: the
 change is mapped, proved equal to the changed RTL and leaves the base layers
 unchanged, but it leaves pins over their slew and load limits, so neither
 changed revision is signed off. The block is not signed off.
@@ -58,8 +60,11 @@ change as it stands, not a signed-off layout.
 Closed
 ------
 
-- The pre-change database of both revisions, signed off from a clean
-  checkout of its commit (``runs/024``).
+- The pre-change database of both revisions, from a clean checkout of its
+  commit: base setup +0.478 ns, hold +0.118 ns, idle 14.9%; narrow setup
+  +0.647 ns, hold +0.116 ns, idle 14.8%; routing, DRC, LVS, antennas and
+  the narrow revision's frozen logic clean (``runs/024``). The hand-off
+  views were not rebuilt, since the changed layouts are the deliverable.
 - The changed RTL: the bench passes on it, with the two new tests, and
   coverage and the mutants pass on it.
 - The trial changes: sign-off's equivalence check proves the changed base
@@ -78,7 +83,9 @@ Open
   pre-change database must be laid out and signed off again with more
   buffers or a second column of islands. Neither changed revision is signed
   off, and no mask layer list of the narrow revision exists.
-- The outline goals stay open, and utilization misses, as in 1.1.
+- The outline goals stay open, and utilization misses (31.6% and 35.9%),
+  as in 1.1. The narrow pre-change layout has two pins at 1.513 and 1.509 ns
+  against a 1.5 ns slew limit and one at 199.3 fF against 198.7 fF.
 - The spare flip-flops that the change uses stay out of the scan chains:
   rewiring a chain in metal would change the chains' balance and the shift
   test's vectors. Eight functional flip-flops, 0.1% of 8,390, are then not
