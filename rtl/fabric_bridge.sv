@@ -18,6 +18,7 @@ module fabric_bridge (
   input  logic             pkt_post_valid,
   input  logic [3:0][31:0] pkt_post_words,
   input  logic [2:0]       pkt_post_errors,
+  input  logic             pkt_post_incomplete,
 
   // Fabric side
   input  logic             ctrl_enable,
@@ -29,7 +30,8 @@ module fabric_bridge (
   output logic [15:0]      block_w,
   output logic             packet_write,
   output logic [3:0][31:0] packet_words,
-  output logic [2:0]       packet_errors
+  output logic [2:0]       packet_errors,
+  output logic             packet_incomplete
 );
 
   // Core end
@@ -44,6 +46,11 @@ module fabric_bridge (
   logic packet_idle;
   logic block_load;
   logic packet_load;
+  logic pending_valid;
+  logic pending_incomplete;
+  logic [3:0][31:0] pending_words;
+  logic [2:0] pending_errors;
+  logic pending_clk;
   logic block_clk;
   logic packet_clk;
 
@@ -135,20 +142,55 @@ module fabric_bridge (
     .q     (block_ack_seen)
   );
 
-  // Post packet status while its handshake is idle
+  // Hold packet status until its handshake is idle
+  // A status is handed over while the previous one may still be crossing, so
+  // it waits in a slot that the handshake empties as soon as it is idle. A
+  // status that arrives while another waits takes its place: the words are
+  // the newest packet's, and the error flags are those of the newest
+  // incomplete ping among them, which is what LAST_* and ERRORS show. The
+  // estimator never waits for the fabric.
   assign packet_idle = ~packet_request & ~packet_ack_seen;
+  assign packet_load = packet_idle & pending_valid;
 
   always_ff @(posedge clk or negedge core_end_rst_n) begin
     if (!core_end_rst_n) begin
+      pending_valid <= 1'b0;
+      pending_incomplete <= 1'b0;
+    end else if (pkt_post_valid) begin
+      pending_valid <= 1'b1;
+      pending_incomplete <= pkt_post_incomplete | (pending_incomplete & ~packet_load);
+    end else if (packet_load) begin
+      pending_valid <= 1'b0;
+      pending_incomplete <= 1'b0;
+    end
+  end
+
+  mnav_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pkt_post_valid),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (pkt_post_valid) begin
+      pending_words <= pkt_post_words;
+      if (pkt_post_incomplete) begin
+        pending_errors <= pkt_post_errors;
+      end
+    end
+  end
+
+  // Post the waiting status while its handshake is idle
+  always_ff @(posedge clk or negedge core_end_rst_n) begin
+    if (!core_end_rst_n) begin
       packet_request <= 1'b0;
-    end else if (packet_idle & pkt_post_valid) begin
+    end else if (packet_load) begin
       packet_request <= 1'b1;
     end else if (packet_ack_seen) begin
       packet_request <= 1'b0;
     end
   end
-
-  assign packet_load = packet_idle & pkt_post_valid;
 
   mnav_clock_gate u_packet_gate (
     .clk         (clk),
@@ -159,8 +201,9 @@ module fabric_bridge (
 
   always_ff @(posedge packet_clk) begin
     if (packet_load) begin
-      packet_words <= pkt_post_words;
-      packet_errors <= pkt_post_errors;
+      packet_words <= pending_words;
+      packet_errors <= pending_errors;
+      packet_incomplete <= pending_incomplete;
     end
   end
 
@@ -212,6 +255,6 @@ module fabric_bridge (
     @(posedge clk) disable iff (!core_rst_n) block_request |=> $stable({block_index, block_tau, block_w}));
 
   packet_held_while_requested: assert property (
-    @(posedge clk) disable iff (!core_rst_n) packet_request |=> $stable({packet_words, packet_errors}));
+    @(posedge clk) disable iff (!core_rst_n) packet_request |=> $stable({packet_words, packet_errors, packet_incomplete}));
 
 endmodule

@@ -446,6 +446,7 @@ module mnav #(
   logic              pkt_post_valid;
   logic [3:0][31:0]  pkt_post_words;
   logic [2:0]        pkt_post_errors;
+  logic              pkt_post_incomplete;
 
   motion_fit u_motion_fit (
     .clk               (clk),
@@ -477,7 +478,8 @@ module mnav #(
     .pkt_ready         (pkt_ready),
     .pkt_post_valid    (pkt_post_valid),
     .pkt_post_words    (pkt_post_words),
-    .pkt_post_errors   (pkt_post_errors)
+    .pkt_post_errors   (pkt_post_errors),
+    .pkt_post_incomplete (pkt_post_incomplete)
   );
 
   // Coefficient table
@@ -515,6 +517,7 @@ module mnav #(
   logic              packet_write;
   logic [3:0][31:0]  packet_words;
   logic [2:0]        packet_errors;
+  logic              packet_incomplete;
 
   fabric_bridge u_fabric_bridge (
     .clk               (clk),
@@ -532,6 +535,7 @@ module mnav #(
     .pkt_post_valid    (pkt_post_valid),
     .pkt_post_words    (pkt_post_words),
     .pkt_post_errors   (pkt_post_errors),
+    .pkt_post_incomplete (pkt_post_incomplete),
     .ctrl_enable       (ctrl_enable),
     .core_active       (core_active),
     .core_in_reset     (core_in_reset),
@@ -541,7 +545,8 @@ module mnav #(
     .block_w           (block_w),
     .packet_write      (packet_write),
     .packet_words      (packet_words),
-    .packet_errors     (packet_errors)
+    .packet_errors     (packet_errors),
+    .packet_incomplete (packet_incomplete)
   );
 
   // Register file
@@ -578,7 +583,8 @@ module mnav #(
     .block_w        (block_w),
     .packet_write   (packet_write),
     .packet_words   (packet_words),
-    .packet_errors  (packet_errors)
+    .packet_errors  (packet_errors),
+    .packet_incomplete (packet_incomplete)
   );
 
 endmodule

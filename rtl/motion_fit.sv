@@ -38,7 +38,8 @@ module motion_fit #(
   input  logic                        pkt_ready,
   output logic                        pkt_post_valid,
   output logic [3:0][31:0]            pkt_post_words,
-  output logic [2:0]                  pkt_post_errors
+  output logic [2:0]                  pkt_post_errors,
+  output logic                        pkt_post_incomplete
 );
 
   localparam int LAST_BLOCK = 47;
@@ -54,6 +55,7 @@ module motion_fit #(
   localparam int WEIGHT_SUM_WIDTH = 22;
 
   localparam logic [2:0] STATUS_VALID = 3'd0;
+  localparam logic [2:0] STATUS_INCOMPLETE = 3'd2;
   localparam logic [2:0] STATUS_ZERO_WEIGHT = 3'd3;
   localparam logic [2:0] STATUS_SINGULAR = 3'd4;
   localparam logic [2:0] STATUS_OVERFLOW = 3'd5;
@@ -561,16 +563,17 @@ module motion_fit #(
   // Judge the block count
   // The count is compared at the packet, not in SOLVE, so the sequence and the
   // status register stay as they were and a ping that fails the count still
-  // runs its whole fit. The compare is registered, so that its six-bit borrow
-  // and the packet's status select each have a cycle. Both inputs are settled
-  // long before PACKET, because the count is final after block 47's first fit
-  // step and MIN_BLOCKS is locked while the core runs. A fabric reset clears
-  // MIN_BLOCKS a few cycles ahead of the abort, so a packet handed over in
-  // that window may be judged against 0.
+  // runs its whole fit. The compare is taken in each block's fit step 1, when
+  // that block's count has just been added, so the last one is block 47's.
+  // No configuration or coefficient is read after block 47's fit step 6, six
+  // cycles or more before the packet is handed over. A fabric reset clears
+  // the configuration and ENABLE together, and the cleared ENABLE stops the
+  // core within three cycles, so a value that the reset cleared never
+  // reaches a packet.
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       too_few_blocks <= 1'b0;
-    end else begin
+    end else if (state == BLOCK_FIT && step == 6'd1) begin
       too_few_blocks <= weighted_blocks < cfg_min_blocks;
     end
   end
@@ -589,6 +592,7 @@ module motion_fit #(
   assign pkt_post_valid = handover;
   assign ping_done = handover;
   assign pkt_post_errors = errors;
+  assign pkt_post_incomplete = packet_status == STATUS_INCOMPLETE;
   assign pkt_post_words[0] = {2'b0, weighted_blocks, 5'b0, packet_status, sequence_number};
   assign pkt_post_words[1] = fit_valid ? sway : '0;
   assign pkt_post_words[2] = fit_valid ? yaw : '0;

@@ -36,7 +36,8 @@ module register_file #(
   input  logic [15:0]       block_w,
   input  logic              packet_write,
   input  logic [3:0][31:0]  packet_words,
-  input  logic [2:0]        packet_errors
+  input  logic [2:0]        packet_errors,
+  input  logic              packet_incomplete
 );
 
   localparam int BLOCKS = 48;
@@ -60,7 +61,6 @@ module register_file #(
   localparam logic [3:0]           PAGE_BLOCK       = 4'h2;
 
   localparam logic [31:0] ID_VALUE = {16'h4D4E, 8'h02, 8'(LAG_LANES)};
-  localparam logic [3:0]  STATUS_INCOMPLETE = 4'd2;
   localparam logic [1:0]  TRANS_NONSEQ = 2'b10;
   localparam logic [1:0]  TRANS_SEQ = 2'b11;
 
@@ -327,7 +327,7 @@ module register_file #(
       errors <= '0;
     end else if (packet_write) begin
       last <= packet_words;
-      if (packet_words[0][19:16] == STATUS_INCOMPLETE) begin
+      if (packet_incomplete) begin
         errors <= packet_errors;
       end
     end
@@ -338,7 +338,7 @@ module register_file #(
   // overlaps a core reset leaves IRQ_STATUS clear. A flag set on the same edge
   // as its write-one-to-clear stays set.
   assign irq_set[0] = packet_write;
-  assign irq_set[1] = packet_write & (packet_words[0][19:16] == STATUS_INCOMPLETE);
+  assign irq_set[1] = packet_write & packet_incomplete;
   assign irq_set[2] = core_in_reset & ~core_in_reset_previous;
   assign irq_clear = (write_pending & (write_word == WORD_IRQ_STATUS)) ? ahb_hwdata[2:0] : 3'b000;
 

@@ -51,14 +51,14 @@ reason = "ENABLE, CORE_ACTIVE and the request and acknowledge of both four-phase
 # Handshake data
 [[crossing]]
 scheme = "qualified"
-from = ["u_fabric_bridge.block_index", "u_fabric_bridge.block_tau", "u_fabric_bridge.block_w", "u_fabric_bridge.packet_words", "u_fabric_bridge.packet_errors"]
+from = ["u_fabric_bridge.block_index", "u_fabric_bridge.block_tau", "u_fabric_bridge.block_w", "u_fabric_bridge.packet_words", "u_fabric_bridge.packet_errors", "u_fabric_bridge.packet_incomplete"]
 reason = "the held result words load only while their handshake is idle and are taken when the synchronized request arrives"
 
 # Configuration
 [[crossing]]
 scheme = "static"
 from = ["u_register_file.cfg_floor", "u_register_file.cfg_min_blocks", "u_coefficient_table.cfg_coef", "u_register_file.cfg_scale", "u_register_file.cfg_carrier"]
-reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE or CORE_ACTIVE is set ends with an ERROR response and changes nothing, and CORE_ACTIVE falls only after the core has stopped"
+reason = "configuration and coefficients are static while the estimator runs: a write to them while ENABLE or CORE_ACTIVE is set ends with an ERROR response and changes nothing, and CORE_ACTIVE falls only after the core has stopped. A fabric reset clears them under a running core, but it clears ENABLE with them, which stops the core within three clk cycles, and the motion fit reads none of them in the six cycles before a packet is handed over, so a cleared value never reaches a packet"
 
 # AHB-Lite transfer type
 [[allow]]
