@@ -14,19 +14,8 @@ export BUILD_ROOT
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
-PYTHON_EXE ?= python3
 
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-
-# Release 1.2 is a metal-only change of the layouts built from the RTL of
-# this commit, which is taken from the repository into the build.
-PRE_CHANGE_COMMIT := d26ed2e
-PRE_CHANGE_DIR := $(BUILD_ROOT)/pre_change
-LAYOUT_RTL := $(addprefix $(PRE_CHANGE_DIR)/,$(RTL))
-CHANGE_SYNTH_DIR := $(BUILD_ROOT)/synth_change
-BASE_CHECKSUMS := eco/base_checksums.txt
-NARROW_CHECKSUMS := eco/narrow_checksums.txt
-export CHANGE_PATCH := eco/min_blocks_patch.tcl
 SETTINGS := flow/settings.tcl
 COMMON := flow/common.tcl $(SETTINGS)
 SDC := constraints/mnav_func.sdc constraints/mnav_shift.sdc
@@ -70,41 +59,19 @@ $(NPC_EDGES): scripts/npc_edges.py $(CELL_GDS) $(CELL_LEF)
 	python3 scripts/npc_edges.py $(CELL_GDS) $(CELL_LEF) $@
 npc-edges: $(NPC_EDGES)
 
-# Pre-change RTL
-# The files are written only when the commit changes, so that their stamps
-# stay put.
-$(PRE_CHANGE_DIR)/commit: FORCE
-	@mkdir -p $(@D)
-	@echo $(PRE_CHANGE_COMMIT) | cmp -s - $@ || echo $(PRE_CHANGE_COMMIT) > $@
-$(LAYOUT_RTL) &: $(PRE_CHANGE_DIR)/commit
-	@git cat-file -e $(PRE_CHANGE_COMMIT)^{commit} 2> /dev/null \
-	    || { echo "synthesis: commit $(PRE_CHANGE_COMMIT) is not in this repository's history"; exit 1; }
-	rm -rf $(PRE_CHANGE_DIR)/rtl
-	git archive $(PRE_CHANGE_COMMIT) rtl | tar -x -C $(PRE_CHANGE_DIR)
-	@for file in $(LAYOUT_RTL); do [ -f $$file ] || { echo "synthesis: $$file is not in $(PRE_CHANGE_COMMIT)"; exit 1; }; done
-	@touch $(LAYOUT_RTL)
-	@echo "synthesis: pre-change RTL of $(PRE_CHANGE_COMMIT) in $(PRE_CHANGE_DIR)/rtl"
-
 # Synthesis
-# Both revisions are laid out from the pre-change RTL's netlist. The
-# changed RTL's netlist is what the changed layouts are proved equal to.
-$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha,$(LAYOUT_RTL) tools/synth.tcl $(SETTINGS) constraints/mnav_func.sdc $(SRAM_VIEWS)))
+# Both revisions take the base revision's netlist.
+$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha,$(RTL) tools/synth.tcl $(SETTINGS) constraints/mnav_func.sdc $(SRAM_VIEWS)))
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis: $(words $(LAYOUT_RTL)) pre-change RTL files"
-	$(call synthesize,$(SYNTH_DIR),$(LAYOUT_RTL),$(SYNTH_DIR)/synth.log) || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@echo "synthesis: $(words $(RTL)) RTL files"
+	$(call synthesize,$(SYNTH_DIR),$(RTL),$(SYNTH_DIR)/synth.log) || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	@grep -h "cells" $(SYNTH_DIR)/cells.rpt | head -3
-$(eval $(call stamp,$(CHANGE_SYNTH_DIR)/inputs.sha,$(RTL) tools/synth.tcl $(SETTINGS) constraints/mnav_func.sdc $(SRAM_VIEWS)))
-$(CHANGE_SYNTH_DIR)/$(DESIGN).v: $(CHANGE_SYNTH_DIR)/inputs.sha
-	@mkdir -p $(CHANGE_SYNTH_DIR)
-	@echo "synthesis: $(words $(RTL)) changed RTL files"
-	$(call synthesize,$(CHANGE_SYNTH_DIR),$(RTL),$(CHANGE_SYNTH_DIR)/synth.log) || (tail -20 $(CHANGE_SYNTH_DIR)/synth.log; false)
-	@grep -h "cells" $(CHANGE_SYNTH_DIR)/cells.rpt | head -3
-synth: $(SYNTH_DIR)/$(DESIGN).v $(CHANGE_SYNTH_DIR)/$(DESIGN).v
+synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Layout stages, each from the checkpoint before it
 STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail_place 8_place_repair \
-    9_cts 10_global_route 11_detail_route 12_final 13_eco 14_finish 15_change
+    9_cts 10_global_route 11_detail_route 12_final 13_eco 14_finish
 2_floorplan_script := $(if $(filter narrow,$(REVISION)),eco/narrow_floorplan.tcl,flow/floorplan.tcl)
 2_floorplan_input := $(SYNTH_DIR)/$(DESIGN).v $(SRAM_VIEWS)
 3_pdn_script := flow/pdn.tcl
@@ -131,8 +98,6 @@ STAGES := 2_floorplan 3_pdn 4_scan_replace 5_global_place 6_scan_stitch 7_detail
 13_eco_input := $(BUILD)/12_final.odb $(SDC) flow/reset_tree.tcl $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 14_finish_script := flow/finish.tcl
 14_finish_input := $(BUILD)/13_eco.odb $(SDC) flow/reset_tree.tcl $(BUILD)/reports/antenna_open.rpt $(NPC_EDGES)
-15_change_script := eco/change.tcl
-15_change_input := $(BUILD)/14_finish.odb $(SDC) $(CHANGE_PATCH) $(BUILD)/pre_change.sums
 include eco/eco.mk
 
 # The route mode is an input of global routing, so that a congested route
@@ -162,8 +127,7 @@ flow: $(BUILD)/7_detail_place.odb
 # fails and a free site between cells that break npc spacing. A congested
 # route ends at its final stage. The ECO can also start from sign-off's
 # parasitics: make eco ECO_PARASITICS=build/signoff/mnav/parasitics.
-PRE_CHANGE_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_finish)
-FINAL_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,15_change)
+FINAL_STAGE ?= $(if $(filter 1,$(ROUTE_CONGESTED)),12_final,14_finish)
 
 # Antenna check of the ECO's layout by the open tool
 # The router's own check passes side-area ratios at the SRAMs' met4 pins that
@@ -175,12 +139,11 @@ $(BUILD)/reports/antenna_open.rpt: $(BUILD)/13_eco.odb flow/antenna_check.tcl
 	@grep "^antenna_check:" $(BUILD)/logs/antenna_check.log
 	@mv $@.tmp $@
 export ECO_PARASITICS
-layout: $(BUILD)/change/$(DESIGN).gds
+layout: $(BUILD)/$(DESIGN).gds
 eco: $(BUILD)/13_eco.odb
 
-# Pre-change layout
-$(BUILD)/final.def: $(BUILD)/$(PRE_CHANGE_STAGE).odb FORCE
-	@cmp -s $(BUILD)/$(PRE_CHANGE_STAGE).def $@ || { cp $(BUILD)/$(PRE_CHANGE_STAGE).def $@; echo "layout: final.def from $(PRE_CHANGE_STAGE)"; }
+$(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb FORCE
+	@cmp -s $(BUILD)/$(FINAL_STAGE).def $@ || { cp $(BUILD)/$(FINAL_STAGE).def $@; echo "layout: final.def from $(FINAL_STAGE)"; }
 
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -192,25 +155,6 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/final.def flow/gds.py
 	    -rd LEFS="$(abspath $(LAYOUT_LEFS))" -rd GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" \
 	    -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }; \
 	echo "flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
-	@ls -l $@
-
-# Changed layout
-# The pre-change layout must match its checksums before the change is made
-# on it; the check's own lines are the change stage's stamp.
-PRE_CHANGE_CHECKSUMS = $(if $(filter narrow,$(REVISION)),$(NARROW_CHECKSUMS),$(BASE_CHECKSUMS))
-$(BUILD)/pre_change.sums: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(PRE_CHANGE_CHECKSUMS)
-	eco/base_checksums.py --def $(BUILD)/final.def --gds $(BUILD)/$(DESIGN).gds --check $(PRE_CHANGE_CHECKSUMS) > $@.tmp \
-	    || { cat $@.tmp; rm $@.tmp; exit 1; }
-	@cat $@.tmp
-	@awk '/^check/ {print $$1, $$2, $$3}' $@.tmp | cmp -s - $@ || awk '/^check/ {print $$1, $$2, $$3}' $@.tmp > $@
-	@rm $@.tmp
-$(BUILD)/change/final.def: $(BUILD)/$(FINAL_STAGE).odb FORCE
-	@mkdir -p $(@D)
-	@cmp -s $(BUILD)/$(FINAL_STAGE).def $@ || { cp $(BUILD)/$(FINAL_STAGE).def $@; echo "layout: change/final.def from $(FINAL_STAGE)"; }
-$(BUILD)/change/$(DESIGN).gds: $(BUILD)/change/final.def flow/gds.py
-	@klayout -zz -rd DEF=$< -rd OUT=$@ -rd LYT=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	    -rd LEFS="$(abspath $(LAYOUT_LEFS))" -rd GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" \
-	    -r flow/gds.py > $(BUILD)/logs/gds_change.log 2>&1 || { tail -20 $(BUILD)/logs/gds_change.log; exit 1; }
 	@ls -l $@
 
 # Congestion map of the last global route, also of one that overflowed
@@ -310,18 +254,16 @@ check-open-misses-bad:
 	@echo "$@: failed as expected"
 
 ci-equiv: $(BUILD)/6_scan_stitch.odb
-	$(call prove,$(BUILD)/6_scan_stitch.v,build/ci/equiv,$(LAYOUT_RTL))
+	$(call prove,$(BUILD)/6_scan_stitch.v,build/ci/equiv,$(RTL))
 
 ci-early: $(BUILD)/6_scan_stitch.odb
 	signoff run signoff/mnav.toml --early $(BUILD)/6_scan_stitch.def
 
-# Sign-off of the changed layouts
-# Each revision's pre-change layout is rebuilt and held to its checksums,
-# the change is made on it, and the changed layout is signed off, with the
-# project's own checks, the flow's extraction measured against sign-off's
-# and the mask layers that the change touches. The two netlists are then
-# compared for the points that the change moves. The target fails if any
-# step fails, after all have run.
+# Sign-off of the routed layout
+# Each revision is built and signed off in turn, and the project's own checks
+# run on each final layout, with the flow's extraction measured against
+# sign-off's. The rebuilt base must match the checksums of the signed-off
+# base. The target fails if any step fails, after all have run.
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION))
 signoff:
@@ -330,11 +272,8 @@ signoff:
 	    $(MAKE) signoff-revision REVISION=$$revision || status=1; \
 	    $(MAKE) own-checks REVISION=$$revision || status=1; \
 	    $(MAKE) extraction-gap REVISION=$$revision || status=1; \
-	    $(MAKE) mask-layers REVISION=$$revision || status=1; \
 	done; \
-	$(MAKE) mask-layers-bad || status=1; \
 	$(MAKE) check-base-rebuild || status=1; \
-	$(MAKE) changed-points || status=1; \
 	$(MAKE) check-turnaround check-four-state || status=1; \
 	exit $$status
 
@@ -342,7 +281,7 @@ signoff:
 # pending list, still fails the target. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv. Each run starts from an empty folder,
 # because the command refuses one that a stopped run has left files in.
-signoff-revision: $(CHANGE_SYNTH_DIR)/$(DESIGN).v $(BUILD)/change/final.def $(BUILD)/change/$(DESIGN).gds
+signoff-revision: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
 	@rm -rf $(SIGNOFF_OUT) $(SIGNOFF_OUT).log
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log
@@ -352,8 +291,7 @@ signoff-revision: $(CHANGE_SYNTH_DIR)/$(DESIGN).v $(BUILD)/change/final.def $(BU
 # corner's parasitics from its sign-off run
 own-checks: $(BUILD)/$(FINAL_STAGE).odb
 	@status=0; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) || status=1; \
-	$(MAKE) check-spare-cells-bad || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=$(FINAL_STAGE) check-spare-cells-bad || status=1; \
 	$(MAKE) check-npc NPC_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-four-state-netlist check-scan check-netlist-names NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-idle-power POWER_NETLIST=$(BUILD)/$(FINAL_STAGE).v POWER_DIR=$(BUILD)/idle \
@@ -383,7 +321,7 @@ extraction-gap-bad:
 # Timing groups alone, between layouts, in a folder of the build's own.
 # These groups read no netlist, so the netlist's names are checked beside
 # them: a net that took its cell's name passed them and failed the whole run.
-signoff-timing: $(CHANGE_SYNTH_DIR)/$(DESIGN).v $(BUILD)/change/final.def
+signoff-timing: $(SYNTH_DIR)/$(DESIGN).v $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_ROOT) --only slack,electrical,clocks --out $(BUILD)/so_timing
 	$(MAKE) check-netlist-names NETLIST_STAGE=$(FINAL_STAGE)
 
@@ -395,7 +333,7 @@ test:
 	$(MAKE) ci
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
 	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad \
-	    check-netlist-names check-netlist-names-bad changed-points-bad
+	    check-netlist-names check-netlist-names-bad
 
 versions:
 	@$(TOOL_VERSIONS)

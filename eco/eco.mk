@@ -25,18 +25,11 @@ $(BASE_PLACES): $(BUILD)/2_floorplan.odb ;
 # Lay out the base first where its database is missing
 $(ECO_BASE_DB):
 	$(MAKE) REVISION=base layout
-
-# The change takes the spares that the base's change took, which its stage
-# writes beside the base's database even where it stops
-15_change_input += $(BUILD_ROOT)/change_spares.tcl
-$(BUILD_ROOT)/change_spares.tcl:
-	-$(MAKE) REVISION=base $(BUILD_ROOT)/15_change.odb
-	@[ -f $@ ] || { echo "change: the base's change wrote no $@"; exit 1; }
 endif
 
-# Equivalence of the narrow revision's changed netlist to the base's
+# Equivalence of the narrow revision's final netlist to the frozen netlist
 equiv-narrow:
-	$(call prove_netlist,$(NARROW_BUILD)/$(FINAL_STAGE).v,build/checks/equiv_narrow,$(BUILD_ROOT)/$(FINAL_STAGE).v)
+	$(call prove_netlist,$(NARROW_BUILD)/$(FINAL_STAGE).v,build/checks/equiv_narrow,$(SYNTH_DIR)/$(DESIGN).v)
 
 # Outline and pins of the narrow layout against the base
 narrow_check = CHECK_DB=$(NARROW_BUILD)/$(1).odb CHECK_EDIT=$(2) $(call route,eco/narrow_check.tcl,$(3))
@@ -73,8 +66,9 @@ narrow-chains-bad: $(NARROW_BUILD)/5_global_place.odb
 	    || { echo "$@: the check failed, but not on the missing flop"; exit 1; }
 	@echo "$@: failed as expected"
 
-# Checksums of both signed-off pre-change revisions, and rebuilt layouts
-# against them (the tables are named in the Makefile)
+# Checksums of both signed-off revisions, and rebuilt layouts against them
+BASE_CHECKSUMS := eco/base_checksums.txt
+NARROW_CHECKSUMS := eco/narrow_checksums.txt
 
 base-checksums:
 	eco/base_checksums.py --def $(BUILD_ROOT)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds --write $(BASE_CHECKSUMS)
@@ -96,39 +90,3 @@ check-base-rebuild-bad:
 	@cmp -s $(BASE_BAD)/final.def $(BUILD_ROOT)/final.def && { echo "$@: the copy was not changed"; exit 1; } || true
 	@$(call expect_failure,eco/base_checksums.py --def $(BASE_BAD)/final.def --gds $(BUILD_ROOT)/$(DESIGN).gds \
 	    --check $(BASE_CHECKSUMS),$(BASE_BAD)/check.log,check final.def  FAIL)
-
-# Points that the change moves
-# The two netlists are compared with registers paired by name; the check
-# fails, as it must, and its report names the points that differ and the
-# new registers, from which the points that read them are found.
-CHANGE_COMPARE := $(BUILD_ROOT)/change_compare
-CHANGED_POINTS := $(CHANGE_COMPARE)/changed_points.txt
-.PHONY: changed-points mask-layers
-
-changed-points: $(SYNTH_DIR)/$(DESIGN).v $(CHANGE_SYNTH_DIR)/$(DESIGN).v
-	@rm -rf $(CHANGE_COMPARE)
-	@$(call prove_netlist,$(CHANGE_SYNTH_DIR)/$(DESIGN).v,$(CHANGE_COMPARE)/equiv,$(SYNTH_DIR)/$(DESIGN).v) \
-	    > $(CHANGE_COMPARE).log 2>&1 && { echo "$@: the netlists are equal, so nothing changed"; exit 1; } || true
-	python3 eco/changed_points.py --report $(CHANGE_COMPARE)/equiv/report.json \
-	    --changed $(CHANGE_SYNTH_DIR)/$(DESIGN).v --out $(CHANGED_POINTS)
-
-# Mask layers whose shapes differ from the pre-change GDS
-MASK_LAYERS = $(BUILD)/change/mask_layers.tsv
-
-mask-layers: $(BUILD)/$(DESIGN).gds $(BUILD)/change/$(DESIGN).gds
-	$(PYTHON_EXE) eco/mask_layers.py $(BUILD)/$(DESIGN).gds $(BUILD)/change/$(DESIGN).gds --out $(MASK_LAYERS)
-
-# The point list must fail on a report without a diagnosis, and the mask
-# layer list where a library cell has moved
-.PHONY: changed-points-bad mask-layers-bad
-changed-points-bad:
-	@mkdir -p build/checks
-	@$(call expect_failure,python3 eco/changed_points.py --report tests/checks/changed_points_no_diagnosis.json \
-	    --changed $(CHANGE_SYNTH_DIR)/$(DESIGN).v --out build/checks/changed_points_bad.txt,\
-	    build/checks/changed_points_bad.log,has no diagnosis)
-
-mask-layers-bad:
-	@mkdir -p build/checks
-	@$(PYTHON_EXE) tests/checks/mask_layers_moved.py build/checks/mask_before.gds build/checks/mask_after.gds
-	@$(call expect_failure,$(PYTHON_EXE) eco/mask_layers.py build/checks/mask_before.gds build/checks/mask_after.gds \
-	    --out build/checks/mask_layers_bad.tsv,build/checks/mask_layers_bad.log,FAIL library cells moved)

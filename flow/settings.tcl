@@ -242,13 +242,6 @@ set eco_route_calls 4
 set eco_slew_margin 20
 set eco_cap_margin 10
 
-# Metal-only change
-# Passes that move each patch cell again beside its neighbours' spares
-set change_passes 8
-# Longest patch net, driver to farthest load, that a spare gate drives
-# without a buffer
-set change_buffer_reach 200.0
-
 # Narrow revision
 # The strip taken off the east edge is sized so that the free area shrinks by
 # the ratio of the two utilizations, which keeps the same cells at 46%.

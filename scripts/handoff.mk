@@ -4,7 +4,7 @@
 # and no layout stage is run for them: make handoff REVISION=narrow
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_STAGE := 15_change
+HANDOFF_STAGE := 14_finish
 HANDOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -13,7 +13,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_READS := gds abstract netlist $(addprefix liberty_,$(HANDOFF_CORNERS)) $(addprefix spef_,$(HANDOFF_CORNERS)) \
     $(addprefix sdc_,$(HANDOFF_MODES)) corners
-HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/change/$(DESIGN).gds $(SRAM_VIEWS) \
+HANDOFF_INPUTS = $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(DESIGN).gds $(SRAM_VIEWS) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
     HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
@@ -42,7 +42,7 @@ $(HANDOFF_WORK)/inputs.sha: FORCE
 # GDS
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D)
-	cp $(BUILD)/change/$(DESIGN).gds $@
+	cp $(BUILD)/$(DESIGN).gds $@
 
 # Abstract and netlists
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF_WORK)/inputs.sha flow/handoff_abstract.tcl

@@ -1,22 +1,22 @@
 include = ["signoff/mnav.limits.toml", "signoff/mnav_design.toml"]
 
-# The narrow revision is the base's pre-change layout narrowed (its netlist
-# and places), with the same metal-only change. Its logic is held to the
-# base's by the project's equivalence of the two changed netlists.
+# The narrow revision is an ECO of the frozen base: its netlist is the base's
+# synthesized netlist, and its layout starts from the base's routed layout
 [vars]
 build = "build/mnav"
 
 [files]
-synth = "$build/synth_change/mnav.v"
-def = "$build/narrow/change/final.def"
-gds = "$build/narrow/change/mnav.gds"
+synth = "$build/synth/mnav.v"
+def = "$build/narrow/final.def"
+gds = "$build/narrow/mnav.gds"
 
-# The change is made in metal on spare cells, so every cell and fill cell
-# of the pre-change narrow layout keeps its place, and the outline and pins
-# stay.
+# The base's routed layout is read as the DEF that the router writes beside
+# its database, since sign-off can't read the router's database format.
 [frozen]
-start = "$build/narrow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+start = "$build/final.def"
+keep = ["logic", "pin_order", "pins"]
+except = ["result_*"]
+reason = "the east pins (the result stream) move in with the east edge, in the base's order and at the base's y positions"
 
 # Outline: the strip along the east edge raises utilization from 40% to 46%
 # at the frozen base's height, die 2,338.18 x 1,640.16 um
