@@ -193,6 +193,11 @@ check-floorplan-bad: $(BUILD)/3_pdn.odb
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep "^check.*FAIL" $(BUILD)/logs/check_floorplan_bad.log
 	@grep -q "^check pin_sides.*FAIL" $(BUILD)/logs/check_floorplan_bad.log && grep -q "^check orientation.*FAIL" $(BUILD)/logs/check_floorplan_bad.log
+	@if CHECK_STAGE=3_pdn CHECK_EDIT=tests/cases/floorplan_bad_met5.tcl \
+	    $(call route,flow/checks/floorplan_check.tcl,$(BUILD)/logs/check_floorplan_bad_met5.log); then \
+	    echo "check-floorplan-bad: the check passed a signal wire on met5"; exit 1; fi
+	@grep "^check routing_layers" $(BUILD)/logs/check_floorplan_bad_met5.log
+	@grep -q "^check routing_layers *FAIL.*irq wire on met5" $(BUILD)/logs/check_floorplan_bad_met5.log
 	@echo "check-floorplan-bad: failed as expected"
 
 # Layout picture of the routed base revision

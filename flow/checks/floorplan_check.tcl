@@ -197,6 +197,25 @@ foreach net [$block getNets] {
             if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_layer} { lappend wrong "[$net getName] on [$layer getName]" }
         }
     }
+
+    # Read the routed wiring, where the router writes signal routes
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layers [list [$decoder getLayer]]
+        if {$op == $odb::dbWireDecoder_TECH_VIA} { lappend layers [[$decoder getTechVia] getTopLayer] }
+        if {$op == $odb::dbWireDecoder_VIA} { lappend layers [[$decoder getVia] getTopLayer] }
+        foreach layer $layers {
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+                set top [$layer getRoutingLevel]
+                set top_name [$layer getName]
+            }
+        }
+    }
+    if {$top > $max_layer} { lappend wrong "[$net getName] wire on $top_name" }
 }
 verdict routing_layers [expr {![llength $wrong]}] "signals up to $signal_layers [join [lrange $wrong 0 4] {, }]"
 
