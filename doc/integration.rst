@@ -318,6 +318,10 @@ Clocks and resets
      - 25 MHz (40 ns)
      - Fabric clock, asynchronous to ``clk``
 
+Either clock may run below its rated frequency, and ``hclk`` may stop. Keep the
+``hclk`` period longer than the ``clk`` period, so that a clear of ENABLE for
+one ``hclk`` cycle reaches the core.
+
 The block was timed with 0.35 ns of setup and 0.05 ns of hold uncertainty on
 both clocks. The timing models carry each clock's insertion delay inside the
 block (``max_clock_tree_path`` and ``min_clock_tree_path``).

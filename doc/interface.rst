@@ -101,7 +101,7 @@ Ports
      - clk, hclk
      - Scan chains; ``scan_out`` is 0 in the RTL
 
-Parameter ``LAG_LANES`` (6 to 12, default 8) sets the number of lag lanes. The
+Parameter ``LAG_LANES`` (6 to 12, default 6) sets the number of lag lanes. The
 ID register reports it.
 
 Echo stream
@@ -165,9 +165,10 @@ When a ping ends, it is finished in one of three ways:
 A rotation makes the old L the new P, the old P the new T and the old T the new
 L. A ping therefore becomes a reference only if every element received exactly
 256 samples, so a ping cut by a core reset or by ENABLE can never be correlated
-against. Every ping that ends produces exactly one packet, and the stream is
-ready again in the cycle after the packet has been handed to the result stream
-and the roles have been updated.
+against. Every ping that ends produces exactly one packet, unless the core is
+stopped or reset before the packet is handed to the result stream. The echo
+stream is ready again in the cycle in which ``result_tvalid`` rises with the
+packet's first word.
 
 Processing
 ----------
@@ -397,7 +398,9 @@ address return 0, and writes to it or to a read-only register are ignored, both
 with OKAY. The address of a read is registered at the end of the address phase, and
 the read data is driven from the registers during the data phase. A read right
 after a write therefore returns the written value, and a read returns any
-update made on the edge that ended its address phase.
+update made on the edge that ended its address phase. The size and alignment
+rule holds at every address, mapped or not. Bits that the table does not name
+read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +484,8 @@ update made on the edge that ended its address phase.
      - BLOCK[n], n = 0..47
      - R
      - 0
-     - 15:0 tau[n], 31:16 w[n] of the latest processed ping
+     - 15:0 tau[n], 31:16 w[n] of the latest block result to arrive, which
+       can belong to a ping that a stop or reset abandoned
 
 CTRL.ENABLE starts the estimator and clearing it stops it. The irq output is
 high while any bit of IRQ_STATUS is set and IRQ_EN is set. Writing 1 to an
@@ -492,13 +496,20 @@ Configuration lock
 
 CARRIER, SCALE, FLOOR, MIN_BLOCKS and COEF are locked while ENABLE is set or CORE_ACTIVE is
 set (STATUS.LOCKED shows this). A write to a locked register ends in ERROR and
-changes nothing. CORE_ACTIVE is the core's own state, seen through a
+changes nothing. A write in the transfer right after the one that sets ENABLE
+is already locked. CORE_ACTIVE is the core's own state, seen through a
 synchronizer: it rises after the core has seen ENABLE, and falls only after the
 core has stopped, so after clearing ENABLE you must wait for CORE_ACTIVE = 0
-before you change the configuration. The core reads these registers without a
-synchronizer, which is safe because they cannot change while it uses them: it
-uses them only while processing, which needs a complete ping captured with
-ENABLE set, and CORE_ACTIVE is seen by the fabric long before that.
+before you change the configuration. CORE_ACTIVE can fall while a packet handed
+over before the stop still waits on the result stream.
+
+The core reads these registers without a synchronizer, which is safe because a
+write cannot change them while it uses them: it uses them only while
+processing, which needs a complete ping captured with ENABLE set, and
+CORE_ACTIVE is seen by the fabric long before that. A fabric reset clears them
+under a running core, but it clears ENABLE with them, and the core stops within
+three ``clk`` cycles. The core reads none of them in the six cycles before it
+hands a packet over, so a packet never carries a result of the cleared values.
 
 Stopping
 ~~~~~~~~
@@ -521,11 +532,20 @@ four-phase handshake: the core holds the data stable in registers that have no
 reset and load only while their handshake is idle, and the request and
 acknowledge each pass a two-flop synchronizer. On the fabric side, BLOCK[n]
 is written when a block result arrives. When a packet status arrives, LAST_* are
-written and PING_DONE is set; for status 2, ERRORS is written too and
-STREAM_ERROR is set.
+written and PING_DONE is set. For status 2, ERRORS is written too and
+STREAM_ERROR is set. At the rated clocks a ping's block results arrive before
+its packet status.
+
+A packet's status is posted in the cycle after the packet is handed to the
+result stream, or, while the previous status is still in its handshake, as
+soon as that handshake is idle (about 16 ``clk`` cycles at the rated clocks).
+With ``hclk`` stopped or far slower, a status that arrives while another waits
+takes its place. LAST_* then show the newest packet and ERRORS the flags of the
+newest incomplete ping among them, and PING_DONE and STREAM_ERROR are set as if
+each status had been posted.
 
 Posts never wait for the fabric. If a block result is ready while the previous
-post is still in its handshake, the new result is not posted (at 50 MHz
+block result is still in its handshake, the new result is not posted (at 50 MHz
 ``hclk`` a handshake takes well under the 100 or more cycles between block
 results, so this happens only with ``hclk`` stopped or far slower).
 
@@ -569,12 +589,14 @@ domain by a two-flop synchronizer that ``ahb_hresetn`` sets, so that a fabric
 reset never sets IRQ_STATUS.CORE_RESET by itself. After ``ahb_hresetn`` alone,
 a read of STATUS whose address phase is in the first cycle after the release
 therefore returns CORE_IN_RESET as 1, and a read in any later cycle returns 0.
+A core reset that begins before the first ``hclk`` edge after ``ahb_hresetn``
+rises counts as overlapping it and leaves CORE_RESET clear.
 After both resets it stays 1 until the release of ``rst_n`` has passed the
 synchronizer.
 
-A reset loses at most the transfer in flight on a handshake: a post that the
-fabric has captured before the reset reached it is delivered once; any other is
-lost. No post is delivered twice, and none with mixed data. A transfer on the
+A reset loses at most the transfer in flight on each handshake and a packet
+status waiting for its handshake. A post that the fabric has captured before
+the reset reached it is delivered once, and any other is lost. No post is delivered twice, and none with mixed data. A transfer on the
 echo stream is never half taken: a beat is either stored (or dropped by the
 stream rules) or not taken at all.
 
