@@ -28,7 +28,8 @@ NPC_EDGES := $(VIEWS)/npc_edges.txt
 PICTURE := doc/mnav_base_routed.png
 
 .PHONY: all flow layout gds eco ci ci-place ci-checks ci-equiv ci-early check-floorplan check-floorplan-bad check-scan-chains-bad check-spare-cells-bad check-open-misses-bad extraction-gap extraction-gap-bad own-checks \
-    timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test FORCE
+    timing stage-summary congestion-map signoff signoff-revision signoff-timing picture views npc-edges synth clean versions test \
+    delay-accuracy FORCE
 .DELETE_ON_ERROR:
 
 # One step at a time: each runs on 8 threads, and the machine is shared.
@@ -339,6 +340,10 @@ test:
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
 	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad \
 	    check-netlist-names check-netlist-names-bad
+
+# Coarse delay error of the model's inner range blocks against F (about 30 s)
+delay-accuracy:
+	python3 model/delay_accuracy.py --seed 1
 
 versions:
 	@$(TOOL_VERSIONS)
