@@ -277,10 +277,14 @@ residual after the coarse lag. With F = f0 Ts in turns per sample (register
     tau = d + ((r * SCALE) >> 20)               signed 16 bits, 1/256 sample
 
 The phase resolves the delay only within half a turn of the coarse delay d, that
-is ``|tau_true - d| < 1 / (2F)`` samples. On echoes with an envelope bandwidth
-of a quarter of the sample rate, the interpolated coarse delay of an inner
-range block (1 to 6) is accurate to a few hundredths of a sample, so F up to 4
-is supported there. Blocks 0 and 7 lie at the ends of the record, where part of
+is ``|tau_true - d| < 1 / (2F)`` samples. On the model's echoes (an envelope
+bandwidth of a quarter of the sample rate, 40 dB signal to noise), the
+interpolated coarse delay of an inner range block (1 to 6) has a median error
+of about 0.03 sample and a 99th percentile of about 0.18 sample (``make
+delay-accuracy``, seed 1, 1,296 blocks), so F up to 2 is supported there. At
+F = 2 about 3 weighted blocks in 1,000 are still a phase cycle off, and at
+F = 4 about 1 in 30. About 3 blocks in 1,000 take a wrong peak more than a
+sample away and still carry weight. Blocks 0 and 7 lie at the ends of the record, where part of
 the matching window reads as zero: their coarse lag can slip by a phase cycle
 or more at high weight. Set their coefficients to 0 when F is above 1. For
 F = 0, set SCALE to 0, and tau equals d.
