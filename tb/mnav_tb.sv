@@ -806,9 +806,13 @@ module mnav_tb;
         fail($sformatf("ping %0d of case %s was cut off", ping, case_name));
     endtask
 
-    // One-beat pings that end at once; kind 0 carries a sample, kind 1 a bad tag
+    // One-beat pings that end at once; kind 0 carries a sample, kind 1 tag 13 and kind 2 tag 12
     static function automatic logic [39:0] short_ping_beat(int kind);
-      return kind == 0 ? {3'b000, 1'b1, 4'd0, 32'h0100_0100} : {3'b000, 1'b1, 4'd13, 32'h0200_0200};
+      case (kind)
+        0:       return {3'b000, 1'b1, 4'd0, 32'h0100_0100};
+        1:       return {3'b000, 1'b1, 4'd13, 32'h0200_0200};
+        default: return {3'b000, 1'b1, 4'd12, 32'h0300_0300};
+      endcase
     endfunction
 
     static function automatic logic [2:0] short_ping_errors(int kind);
@@ -2213,6 +2217,114 @@ module mnav_tb;
                      seen[STATUS_TOO_FEW_BLOCKS]));
     endtask
 
+    // LAST_*, ERRORS and IRQ_STATUS read together, so that a failure shows them all
+    static task automatic check_newest_status(logic [127:0] want, logic [2:0] errors, string moment);
+      logic [11:0] addresses [6];
+      logic [31:0] expected  [6];
+      logic [31:0] values    [6];
+      string       wrong;
+
+      addresses = '{REG_LAST_HEADER, REG_LAST_SWAY, REG_LAST_YAW, REG_LAST_WEIGHT, REG_ERRORS, REG_IRQ_STATUS};
+      expected = '{want[31:0], want[63:32], want[95:64], want[127:96], {29'd0, errors}, IRQ_PACKET};
+      bus_claim();
+      foreach (addresses[index])
+        bus_add(addresses[index], 1'b0, '0);
+      bus_run();
+      expect_all_okay();
+      foreach (addresses[index])
+        values[index] = transfer_rdata[index];
+      bus_release();
+
+      wrong = "";
+      foreach (addresses[index])
+        if (values[index] !== expected[index])
+          wrong = {wrong, pick(wrong == "", "", ", "), $sformatf("%s 0x%08h (expected 0x%08h)",
+                   register_name(addresses[index]), values[index], expected[index])};
+      if (wrong != "")
+        fail($sformatf("%s %s", wrong, moment));
+      if (irq !== 1'b1)
+        fail($sformatf("irq low with IRQ_EN, PING_DONE and STREAM_ERROR set %s", moment));
+    endtask
+
+    // Pings offered gap idle cycles after the beat before them. With a fill, one one-beat ping with
+    // tag 12 (BAD_TAG and SHORT) follows it. Without, three one-beat pings follow each other, tags 12 and
+    // 13 and then a sample of element 0 (SHORT alone), so that a status waiting to cross is replaced.
+    static task automatic spacing_round(int gap, bit with_fill, inout int number, output int closest);
+      int           kinds [$];
+      logic [127:0] want;
+      logic [127:0] words;
+      longint       first_cycle;
+      longint       previous_cycle;
+      bit           received;
+      string        moment;
+
+      if (with_fill)
+        kinds = '{2};
+      else
+        kinds = '{2, 1, 0};
+      moment = $sformatf("after %s%0d one-beat ping(s) %0d idle cycles apart", pick(with_fill, "a fill and ", ""),
+                         kinds.size(), gap);
+
+      if (with_fill)
+        send_ping(0);
+      foreach (kinds[index]) begin
+        if (with_fill || index > 0)
+          repeat (gap) @(posedge clk);
+        send_short_ping(kinds[index]);
+      end
+
+      // Packets in order, and the closest two
+      closest = 0;
+      previous_cycle = 0;
+      for (int index = 0; index < int'(with_fill) + kinds.size(); index++) begin
+        want = with_fill && index == 0 ? fill_packet(number) : short_packet(number);
+        next_packet(200, words, first_cycle, received);
+        if (!received)
+          fail($sformatf("packet %0d of the round missing %s", index, moment));
+        compare_words(words, want, $sformatf("packet %0d of the round %s", index, moment));
+        if (index > 0 && (closest == 0 || first_cycle - previous_cycle < closest))
+          closest = int'(first_cycle - previous_cycle);
+        previous_cycle = first_cycle;
+        number++;
+      end
+
+      // Give the last status time to cross before reading
+      repeat (100) @(posedge clk);
+      expect_no_packets(moment);
+      check_newest_status(want, short_ping_errors(kinds[$]), moment);
+      write_register(REG_IRQ_STATUS, IRQ_ALL);
+      forget_pings();
+    endtask
+
+    // Packet statuses handed over a few cycles apart must each reach the fabric, the newest last.
+    // Gaps above 10 offer the beat after echo_tready has risen.
+    static task automatic run_status_spacing();
+      int number;
+      int closest;
+      int nearest;
+      int farthest;
+
+      prepare_case("workload");
+      write_register(REG_IRQ_STATUS, IRQ_ALL);
+      number = 0;
+      nearest = 0;
+      farthest = 0;
+      for (int gap = 0; gap <= 14; gap++)
+        for (int round = 0; round < 2; round++) begin
+          bit with_fill;
+          with_fill = round == 0;
+          spacing_round(gap, with_fill, number, closest);
+          note($sformatf("gap %0d, %s: packets %0d cycles apart at the closest, registers show packet %0d", gap,
+                         pick(with_fill, "fill and one-beat ping", "three one-beat pings"), closest, number - 1));
+          if (nearest == 0 || closest < nearest)
+            nearest = closest;
+          if (closest > farthest)
+            farthest = closest;
+        end
+      note($sformatf("30 rounds: packets %0d to %0d cycles apart, LAST_*, ERRORS and IRQ_STATUS showed the newest every time",
+                     nearest, farthest));
+    endtask
+
     // One test by name
     static task automatic run_test(string name);
       case (name)
@@ -2229,6 +2341,7 @@ module mnav_tb;
         "enable":              run_enable();
         "min_blocks_register": run_min_blocks_register();
         "min_blocks_status":   run_min_blocks_status();
+        "status_spacing":      run_status_spacing();
         default:               fail($sformatf("no test named %s", name));
       endcase
     endtask
