@@ -284,6 +284,7 @@ module mnav_tb;
   bit          bus_done          = 1'b0;
   int          bus_reset_cycles  = 0;
   bit          bus_reset_core    = 1'b0;
+  bit          bus_reset_now     = 1'b0;
   event        echo_start;
   bit          echo_done         = 1'b0;
   bit          echo_completed    = 1'b0;
@@ -778,6 +779,15 @@ module mnav_tb;
     static task automatic fabric_reset(int cycles);
       bus_claim();
       reset_and_run(cycles);
+      bus_release();
+    endtask
+
+    // Pulse ahb_hresetn from the clk cycle the caller is in, off its edges
+    static task automatic fabric_reset_now(int cycles);
+      bus_claim();
+      bus_reset_now = 1'b1;
+      reset_and_run(cycles);
+      bus_reset_now = 1'b0;
       bus_release();
     endtask
 
@@ -2325,6 +2335,113 @@ module mnav_tb;
                      nearest, farthest));
     endtask
 
+    // Fill and estimate from a fresh enable. ahb_hresetn falls delay cycles after the edge that takes
+    // the estimate's TLAST, or never for a negative delay. The packet, if any, is compared with want.
+    // The wait ends wait_cycles after TLAST; a packet after that shows up as the next one.
+    static task automatic min_blocks_point(int delay, int wait_cycles, logic [127:0] want, string moment,
+                                           output bit delivered, output int handover);
+      logic [127:0] words;
+      logic [127:0] last;
+      longint       first_cycle;
+      longint       tlast_cycle;
+      bit           received;
+
+      wait_core_active(1'b0, {"before ", moment});
+      configure();
+      enable_core();
+      send_ping(0);
+      next_packet(200, words, first_cycle, received);
+      if (!received)
+        fail($sformatf("no packet for the fill %s", moment));
+      compare_words(words, fill_packet(0), {"fill packet ", moment});
+
+      send_ping(1);
+      tlast_cycle = tlast_cycles[$];
+      if (delay >= 0) begin
+        repeat (delay) @(posedge clk);
+        fabric_reset_now(FABRIC_RESET_MIN);
+        forget_pings();
+      end
+
+      while (clk_cycle < tlast_cycle + wait_cycles)
+        @(posedge clk);
+      delivered = packet_words.size() > 0;
+      handover = -1;
+      if (delivered) begin
+        next_packet(1, words, first_cycle, received);
+        compare_words(words, want, {"estimate ", moment});
+        handover = int'(first_cycle - tlast_cycle);
+      end
+      expect_no_packets(moment);
+      forget_pings();
+
+      // After a reset LAST_* read 0, or the packet if it went out
+      bus_claim();
+      bus_add(REG_LAST_HEADER, 1'b0, '0);
+      bus_add(REG_LAST_SWAY, 1'b0, '0);
+      bus_add(REG_LAST_YAW, 1'b0, '0);
+      bus_add(REG_LAST_WEIGHT, 1'b0, '0);
+      bus_run();
+      expect_all_okay();
+      last = pack_words(transfer_rdata[0], transfer_rdata[1], transfer_rdata[2], transfer_rdata[3]);
+      bus_release();
+      if (delay < 0 ? last !== want : last !== '0 && !(delivered && last === want))
+        fail($sformatf("LAST_* read %08h %08h %08h %08h %s, expected %s", last[31:0], last[63:32], last[95:64],
+                       last[127:96], moment,
+                       pick(delay < 0, $sformatf("%08h %08h %08h %08h", want[31:0], want[63:32], want[95:64],
+                                                 want[127:96]),
+                            pick(delivered, "0 or the packet", "0"))));
+    endtask
+
+    // MIN_BLOCKS 40 over the 39 weighted blocks of blank gives status 6. A fabric reset near the hand-over
+    // clears MIN_BLOCKS, and the packet must then be abandoned or go out as judged before the reset.
+    static task automatic run_min_blocks_reset();
+      logic [127:0] want;
+      bit           delivered;
+      int           handover;
+      int           measured;
+      int           sent;
+      int           abandoned;
+      string        moment;
+
+      load_case("blank");
+      load_min_blocks_runs("blank");
+      take_min_blocks_run(0);
+      if (case_min_blocks != 40 || expected_status(1) != STATUS_TOO_FEW_BLOCKS)
+        fail($sformatf("run 0 of blank.min_blocks.hex gives MIN_BLOCKS %0d and status %0d, expected 40 and 6",
+                       case_min_blocks, expected_status(1)));
+      want = case_packet(1, 1);
+
+      // Undisturbed, to find the hand-over
+      note("fill and estimate with MIN_BLOCKS 40, undisturbed");
+      min_blocks_point(-1, latency_limit() + 100, want, "undisturbed", delivered, measured);
+      if (!delivered)
+        fail("no packet for the undisturbed estimate");
+      note($sformatf("status 6 packet (header 0x%08h) handed over %0d cycles after TLAST", want[31:0], measured));
+      disable_core();
+
+      // Offset 0 drops ahb_hresetn in the cycle in which result_tvalid rises
+      sent = 0;
+      abandoned = 0;
+      for (int offset = -12; offset <= 4; offset++) begin
+        moment = $sformatf("with ahb_hresetn at %0d cycles from the hand-over", offset);
+        min_blocks_point(measured - 1 + offset, measured + 100, want, moment, delivered, handover);
+        if (delivered) begin
+          sent++;
+          note($sformatf("offset %0d: status 6 packet handed over %0d cycles after TLAST", offset, handover));
+        end else begin
+          if (offset >= 0)
+            fail($sformatf("no packet %s, after it was handed to the result stream", moment));
+          abandoned++;
+          note($sformatf("offset %0d: ping abandoned, no packet", offset));
+        end
+      end
+      if (abandoned == 0)
+        fail("ahb_hresetn never abandoned the estimate: the sweep starts too late");
+      note($sformatf("ahb_hresetn swept over 17 cycles around the hand-over: %0d ping(s) abandoned, %0d status 6 packet(s), no other status",
+                     abandoned, sent));
+    endtask
+
     // One test by name
     static task automatic run_test(string name);
       case (name)
@@ -2342,6 +2459,7 @@ module mnav_tb;
         "min_blocks_register": run_min_blocks_register();
         "min_blocks_status":   run_min_blocks_status();
         "status_spacing":      run_status_spacing();
+        "min_blocks_reset":    run_min_blocks_reset();
         default:               fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -2374,13 +2492,18 @@ module mnav_tb;
 
       // Reset ahb_hresetn, and rst_n with it if asked, releasing both in step with hclk
       if (bus_reset_cycles > 0) begin
-        @(posedge hclk);
-        #(DRIVE_DELAY);
+        if (bus_reset_now) begin
+          clear_of_clk_edge();
+        end else begin
+          @(posedge hclk);
+          #(DRIVE_DELAY);
+        end
         ahb_hresetn = 1'b0;
         data_phase_selected = 1'b0;
         if (bus_reset_core)
           rst_n = 1'b0;
-        repeat (bus_reset_cycles) @(posedge hclk);
+        // A reset asserted between hclk edges is held over one edge more, so that it lasts the whole cycles
+        repeat (bus_reset_cycles + int'(bus_reset_now)) @(posedge hclk);
         #(DRIVE_DELAY);
         ahb_hresetn = 1'b1;
         if (bus_reset_core)
