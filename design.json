@@ -67,11 +67,11 @@
       "+test=reset_both +seed=3",
       "+test=reset_crossing",
       "+test=registers",
-      "+test=stream_errors",
+      "+test=stream_errors+status_spacing",
       "+test=backpressure +seed=5",
       "+test=cases",
       "+test=enable",
-      "+test=min_blocks_register+min_blocks_status"
+      "+test=min_blocks_register+min_blocks_status+min_blocks_reset"
     ]
   },
   "spec": "doc/interface.rst",

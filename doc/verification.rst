@@ -132,6 +132,24 @@ and checks the stream and AHB-Lite protocol rules by assertions.
        and in LAST_HEADER, LAST_SWAY, LAST_YAW and LAST_WEIGHT, and BLOCK
        with the case. The runs file is held to the status order, and the
        test fails unless its runs give statuses 0, 3, 4, 5 and 6
+   * - ``status_spacing``
+     - Packets close together, with 0 to 14 idle cycles before each
+       one-beat ping. For each gap, a fill is followed by a one-beat ping
+       with tag 12, and then three one-beat pings follow each other (tags
+       12 and 13, then a sample of element 0), so the packets leave 5 to 15
+       cycles apart. Every packet is compared on the result stream. 100
+       cycles after the last one, LAST_* must hold it, ERRORS must read its
+       flags (5 after the fill, 4 after the three pings), IRQ_STATUS must
+       read 3 and irq must be high
+   * - ``min_blocks_reset``
+     - ``blank`` with ``MIN_BLOCKS`` 40 (run 0 of its runs file, status 6),
+       played from its fill once undisturbed to find the cycle in which
+       ``result_tvalid`` rises, then 17 times with ``ahb_hresetn`` falling
+       in each cycle from 12 before that cycle to 4 after it. Each time the
+       estimate must either be abandoned or give exactly its status 6
+       packet, and LAST_* must hold that packet or 0. A packet already
+       handed over must go out, and at least one point must abandon the
+       ping
 
 The ``registers`` test also writes MIN_BLOCKS in its configuration round
 trip and while locked, the reset-value checks of ``registers`` and the
@@ -139,10 +157,17 @@ trip and while locked, the reset-value checks of ``registers`` and the
 writes MIN_BLOCKS with the rest of the configuration. The ID read at the
 start of every run checks 0x4D4E and the lane count only.
 
-The sign-off bench takes twelve runs at most, so ``design.json`` runs the two
-``min_blocks_*`` tests in one run, ``+test=min_blocks_register+min_blocks_status``:
-names joined by ``+`` run in turn, with both resets between them. Each runs
-alone as ``+test=NAME``.
+The sign-off bench takes twelve runs at most, so ``design.json`` runs
+several tests in one run. Names joined by ``+`` run in turn, with both
+resets between them, as in ``+test=stream_errors+status_spacing`` and
+``+test=min_blocks_register+min_blocks_status+min_blocks_reset``. Each test
+runs alone as ``+test=NAME``.
+
+In ``min_blocks_reset``, ``ahb_hresetn`` falls 1 ns after a ``clk`` edge,
+between ``hclk`` edges, because the interface document asks only that it
+rises in step with ``hclk``. It is held over four ``hclk`` edges, so it
+lasts at least three whole ``hclk`` cycles, and it rises 1 ns after an
+``hclk`` edge.
 
 The bench also marks two windows for the clock gate checks below: the idle
 window of the ``idle`` run (``idle_window``), and the capture of each ping
@@ -386,6 +411,42 @@ status in the packet and in LAST_HEADER, and the three of ``blank`` also on
 sway and yaw in the packet and in LAST_SWAY and LAST_YAW. The runs that
 expect 0, 3, 4 and 5 pass.
 
+Packet status spacing and MIN_BLOCKS at a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``status_spacing`` and ``min_blocks_reset`` were written from the interface
+document for two faults of the RTL at ``924cbc5`` that the RTL at
+``b75fad7`` mends. A packet status handed over while the previous one was
+still crossing was lost, and a fabric reset just before the hand-over could
+let out an estimate judged against the cleared ``MIN_BLOCKS``. Both tests
+fail on the RTL at ``924cbc5`` and pass on the RTL at ``b75fad7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL at ``924cbc5``
+     - RTL at ``b75fad7``
+   * - ``status_spacing``
+     - Fails in its first round (no idle cycle): ``LAST_HEADER 0x00010000
+       (expected 0x00020001), ERRORS 0x00000000 (expected 0x00000005),
+       IRQ_STATUS 0x00000001 (expected 0x00000003)``
+     - Passes, with the packets 5 to 15 cycles apart
+   * - ``min_blocks_reset``
+     - Fails with ``ahb_hresetn`` falling two cycles before the hand-over:
+       ``status 0, expected 6 (got 27000001 0000c405 00008008 0025a194,
+       expected 27060001 00000000 00000000 0025a194)``
+     - Passes. Ten points abandon the ping, and seven give the status 6
+       packet
+
+In a copy of the bench that goes on after a failure, ``status_spacing`` on
+the RTL at ``924cbc5`` failed after the fill at every gap from 0 to 11,
+with LAST_HEADER still holding the fill, and after the three one-beat pings
+at gaps 0 to 5 and 12, with ERRORS still holding the first ping's flags.
+Gaps 13 and 14 passed. ``min_blocks_reset`` failed at two cycles
+before the hand-over only. Its other points abandoned the ping or gave the
+status 6 packet, as on the mended RTL.
+
 Known misses
 ~~~~~~~~~~~~
 
@@ -396,3 +457,8 @@ measured only on the netlist.
 6 against 4 and 5 only with ``MIN_BLOCKS`` at 48 and 49; the model checks the
 order below 48 as well. No run changes ``MIN_BLOCKS`` between two processed
 pings, since it is locked while the estimator runs.
+
+``min_blocks_reset`` tries each cycle of its sweep at one phase of ``hclk``
+against ``clk``, so the fault at ``924cbc5`` was caught at one point of the
+17. A fault whose window depends on that phase could fall between the
+points.
