@@ -163,6 +163,9 @@ resets between them, as in ``+test=stream_errors+status_spacing`` and
 ``+test=min_blocks_register+min_blocks_status+min_blocks_reset``. Each test
 runs alone as ``+test=NAME``.
 
+``status_spacing`` and ``min_blocks_reset`` fail on the RTL at ``924cbc5``
+and pass on the current RTL (``runs/026``).
+
 In ``min_blocks_reset``, ``ahb_hresetn`` falls 1 ns after a ``clk`` edge,
 between ``hclk`` edges, because the interface document asks only that it
 rises in step with ``hclk``. It is held over four ``hclk`` edges, so it
@@ -411,42 +414,6 @@ status in the packet and in LAST_HEADER, and the three of ``blank`` also on
 sway and yaw in the packet and in LAST_SWAY and LAST_YAW. The runs that
 expect 0, 3, 4 and 5 pass.
 
-Packet status spacing and MIN_BLOCKS at a fabric reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``status_spacing`` and ``min_blocks_reset`` were written from the interface
-document for two faults of the RTL at ``924cbc5`` that the RTL at
-``b75fad7`` mends. A packet status handed over while the previous one was
-still crossing was lost, and a fabric reset just before the hand-over could
-let out an estimate judged against the cleared ``MIN_BLOCKS``. Both tests
-fail on the RTL at ``924cbc5`` and pass on the RTL at ``b75fad7``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Test
-     - RTL at ``924cbc5``
-     - RTL at ``b75fad7``
-   * - ``status_spacing``
-     - Fails in its first round (no idle cycle): ``LAST_HEADER 0x00010000
-       (expected 0x00020001), ERRORS 0x00000000 (expected 0x00000005),
-       IRQ_STATUS 0x00000001 (expected 0x00000003)``
-     - Passes, with the packets 5 to 15 cycles apart
-   * - ``min_blocks_reset``
-     - Fails with ``ahb_hresetn`` falling two cycles before the hand-over:
-       ``status 0, expected 6 (got 27000001 0000c405 00008008 0025a194,
-       expected 27060001 00000000 00000000 0025a194)``
-     - Passes. Ten points abandon the ping, and seven give the status 6
-       packet
-
-In a copy of the bench that goes on after a failure, ``status_spacing`` on
-the RTL at ``924cbc5`` failed after the fill at every gap from 0 to 11,
-with LAST_HEADER still holding the fill, and after the three one-beat pings
-at gaps 0 to 5 and 12, with ERRORS still holding the first ping's flags.
-Gaps 13 and 14 passed. ``min_blocks_reset`` failed at two cycles
-before the hand-over only. Its other points abandoned the ping or gave the
-status 6 packet, as on the mended RTL.
-
 Known misses
 ~~~~~~~~~~~~
 
@@ -462,3 +429,9 @@ pings, since it is locked while the estimator runs.
 against ``clk``, so the fault at ``924cbc5`` was caught at one point of the
 17. A fault whose window depends on that phase could fall between the
 points.
+
+With ``status_spacing`` and ``min_blocks_reset``, the twelve sign-off runs
+take 47 to 50 s together in Verilator, over the 40 s that the sign-off
+command asks for, because its gate-level runs and mutants repeat them. The
+sweep of ``min_blocks_reset`` is kept whole, from 12 cycles before the
+hand-over to 4 after it.
