@@ -369,15 +369,17 @@ written with the RTL.
      - The scan stitching of a layout run
 
 The design took these cases otherwise. Case 18: the pre-change database of
-release 1.2 holds spare cells (plan, Spare cells), and the change is made on
-them in metal, so no new layout of the base is made and the new flip-flops
-are spares on the bus gate's and the fit gate's existing trees. Case 22:
-the fit's state machine and status register stay as they were, and the
-packet's status is formed from the status register and the compare, so a
+release 1.2 holds spare cells (plan, Spare cells), but the change made on
+them in metal left pins over their slew and load limits, so both revisions
+are laid out again from the changed RTL, and the new flip-flops are ordinary
+cells on the bus gate's and the fit gate's trees and on the scan chains.
+Case 22: the fit's state machine and status register stay as they were, and
+the packet's status is formed from the status register and the compare, so a
 status 6 ping runs its whole fit and takes a status 0 ping's latency, within
-the bound; this keeps the change to gates on the packet's path. Case 24:
-the compare is registered on the fit clock (``too_few_blocks``) every cycle
-rather than in fit step 1, and its flag is read at the handover; the
-fabric-reset window of the case remains and no run covers it. Case 29: the
-spare flip-flops that the change uses stay out of the scan chains, because
-the chains and the shift test are not rewired in metal (release notes).
+the bound. Case 24: the compare is registered in fit step 1 as planned, but
+``SOLVE`` does not branch on it (case 22), and the flag is read at the
+handover. No configuration value is read in the six cycles before a
+handover, and the bench run ``min_blocks_reset`` aims a fabric reset at each
+cycle from 12 before to 4 after the handover. Case 27: the fit flags an
+incomplete ping's packet from all three status bits, and the flag travels
+with the packet's words, so the register file decodes no status field.

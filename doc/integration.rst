@@ -419,17 +419,17 @@ domain, so no lockup latch is needed. The RTL has the scan ports but ties
      - Flip-flops in each chain
    * - 0 to 4
      - ``clk``
-     - 1,004 (chain 4: 1,005)
+     - 1,031 (chain 4: 1,032)
    * - 5 to 7
      - ``hclk``
-     - 1,120 (chain 7: 1,121)
+     - 1,123 (chain 5: 1,122)
 
 Both revisions have these lengths, but the order of the flip-flops along
 each chain is the placement's own in each. In functional operation hold ``test_mode`` and ``scan_en`` low. To
 shift, hold both high, hold ``rst_n`` and ``ahb_hresetn`` high, and run both
 clocks at 25 MHz. ``scan_en`` makes every flip-flop take its scan input and
 opens every clock gate. ``test_mode`` takes every reset straight from its
-port, past the synchronizers. The longest chain takes 1,121 shift cycles.
+port, past the synchronizers. The longest chain takes 1,123 shift cycles.
 
 Not checked
 -----------
