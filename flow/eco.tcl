@@ -72,7 +72,9 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     # Hold repair at global routing, on estimated wires, made the narrow
     # revision's echo input buffers delay cells. They switch with the echo
     # inputs in idle, and the routed paths kept 0.3 ns of hold slack (r152).
-    if {$round == 1} {
+    # The base keeps its two: resizing them moved its repairs into the
+    # crowded corner beside the clock hub, which did not route clean (r153).
+    if {$round == 1 && $revision eq "narrow"} {
         set input_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
         set input_hold_margin 0.1
         set resized 0
