@@ -68,43 +68,6 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Take hold delay cells on the input ports back to smaller buffers
-    # Hold repair at global routing, on estimated wires, made the narrow
-    # revision's echo input buffers delay cells. They switch with the echo
-    # inputs in idle, and the routed paths kept 0.3 ns of hold slack (r152).
-    # The base keeps its two: resizing them moved its repairs into the
-    # crowded corner beside the clock hub, which did not route clean (r153).
-    if {$round == 1 && $revision eq "narrow"} {
-        set input_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-        set input_hold_margin 0.1
-        set resized 0
-        foreach bterm [$block getBTerms] {
-            set net [$bterm getNet]
-            if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {![string match *__dlygate* $master]} continue
-                set kept $master
-                foreach candidate $input_buffers {
-                    replace_cell [$inst getName] $candidate
-                    set output [get_pins [$inst getName]/X]
-                    set hold_path [find_timing_paths -path_delay min -through $output]
-                    set setup_path [find_timing_paths -path_delay max -through $output]
-                    if {[llength $hold_path] && [llength $setup_path]
-                        && [get_property $hold_path slack] >= $input_hold_margin
-                        && [get_property $setup_path slack] >= $eco_setup_margin} {
-                        set kept $candidate
-                        break
-                    }
-                }
-                replace_cell [$inst getName] $kept
-                if {$kept ne $master} { incr resized }
-            }
-        }
-        puts "eco: round $round, $resized input delay cells taken back to smaller buffers"
-    }
-
     # Legalize the new and resized cells alone
     # Unchanged cells are locked around the legalizer, so that the routed
     # neighbourhood keeps its wires.

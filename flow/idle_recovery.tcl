@@ -32,6 +32,13 @@ set idle_clock_gate_count 4
 set idle_clock_max_slew 0.19
 set idle_clock_max_shift 0.05
 
+# The narrow revision sizes its clock trunks too, from the clk and hclk pins
+# down to the gates and ungated registers. Its rebuilt tree has 192 clk trunk
+# buffers against the base's 150, which run in every idle cycle, and its full
+# load is 0.4 mW lower, so it measured 15.1% with the capture trees alone
+# (r152).
+set idle_clock_roots [expr {$revision eq "narrow" ? {clk hclk} : {}}]
+
 proc idle_output_pin {cell} {
     get_pins -of_objects $cell -filter "direction == output"
 }
@@ -52,6 +59,27 @@ proc idle_clock_cells {gates} {
     set order {}
     foreach gate $gates {
         set frontier [list [get_nets -of_objects [idle_output_pin $gate]]]
+        while {[llength $frontier] > 0} {
+            set next {}
+            foreach net $frontier {
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $pin]
+                    if {[lsearch -exact $::cts_buffers [get_property $cell ref_name]] < 0} continue
+                    lappend order $cell
+                    lappend next [get_nets -of_objects [idle_output_pin $cell]]
+                }
+            }
+            set frontier $next
+        }
+    }
+    lreverse $order
+}
+
+# Clock buffers of the trunks, the deepest first
+proc idle_trunk_cells {roots} {
+    set order {}
+    foreach root $roots {
+        set frontier [list [get_nets -of_objects [get_ports $root]]]
         while {[llength $frontier] > 0} {
             set next {}
             foreach net $frontier {
@@ -106,7 +134,7 @@ proc idle_recover_power {} {
     }
     set resized 0
     set cells 0
-    foreach cell [idle_clock_cells $gates] {
+    foreach cell [concat [idle_clock_cells $gates] [idle_trunk_cells $::idle_clock_roots]] {
         if {[[$block findInst [string map {\\ {}} [get_full_name $cell]]] isDoNotTouch]} continue
         incr cells
         lassign [idle_clock_below $cell] sinks pins
