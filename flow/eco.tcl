@@ -19,6 +19,11 @@ proc drc_violations {report} {
 
 # A second round mends what the first round's new wires broke: a repair
 # buffer whose net is routed round a crowded channel can miss its slew limit.
+# Setup margin of the sizing with the core reset tree free: a recovery path
+# met by 0.085 ns on the repair's estimated wires missed by 0.121 ns once
+# they were routed (runs/026)
+set eco_sizing_margin 0.2
+
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 remove_fillers
 for {set round 1} {$round <= $eco_max_rounds} {incr round} {
@@ -34,14 +39,17 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     report_stage_timing 13_eco_before_$round
 
     # Go on past the planned rounds only while a pin is over a slew or load
-    # limit
+    # limit, or setup or recovery is missed at the slow corner: a recovery
+    # path of the narrow revision that the second round's repair had met on
+    # estimated wires missed by 0.12 ns once they were routed (runs/026)
     # A round's new wires are read only at the start of the next: a repair
     # buffer's net of 137 um in the base was routed round the crowded north
     # strip in the last planned round, with 3 mm of wire and 2.2 ns of slew at
     # its load (r102).
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "eco: round $round, $electrical pins over a slew or load limit"
-    if {$round > $eco_rounds && $electrical == 0} break
+    set setup_worst [worst_slack -max -corner slow]
+    puts [format "eco: round %d, %d pins over a slew or load limit, worst setup or recovery slack %.3f ns" $round $electrical $setup_worst]
+    if {$round > $eco_rounds && $electrical == 0 && $setup_worst >= 0.0} break
 
     # Note where every cell stands
     set before [dict create]
@@ -66,6 +74,21 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     keep_scan_enable_tree 1
     puts "eco: round $round, core reset tree of [reset_tree_hold 1] nets held"
     repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+
+    # The held core reset tree is out of reach of that repair, and the design
+    # rule repair above buffers its nets against crosstalk in each round. So
+    # where setup or recovery is missed, at the start of the round or now,
+    # the tree is freed for a repair that only sizes cells, aiming a margin
+    # further for the wires still to be routed. The narrow revision's
+    # recovery paths from the core reset synchronizer, 30 repeaters long,
+    # had lost 0.13 ns to one such buffer (runs/026).
+    if {$setup_worst < 0.0 || [worst_slack -max -corner slow] < 0.0} {
+        reset_tree_hold 0
+        repair_timing -setup -setup_margin $eco_sizing_margin \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+        puts [format "eco: round %d, cells sized with the core reset tree free, worst setup or recovery slack %.3f ns, tree of %d nets held again" \
+            $round [worst_slack -max -corner slow] [reset_tree_hold 1]]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Legalize the new and resized cells alone
@@ -139,4 +162,14 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: after the last round, $electrical pins over a slew or load limit"
 if {$electrical > 0} {
     error "eco: $electrical pins over a slew or load limit after the last round"
+}
+
+# Setup and recovery at the slow corner must be met here too. The ECO's
+# timing repair cannot touch the held core reset tree, and a narrow layout
+# whose repairs left a recovery miss of 0.47 ns went on to sign-off, which
+# found it (runs/026).
+set setup_worst [worst_slack -max -corner slow]
+puts [format "eco: after the last round, worst setup or recovery slack %.3f ns at ss_100C_1v60" $setup_worst]
+if {$setup_worst < 0.0} {
+    error [format "eco: setup or recovery misses by %.3f ns at ss_100C_1v60 after the last round" [expr {-$setup_worst}]]
 }

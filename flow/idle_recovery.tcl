@@ -123,6 +123,32 @@ proc idle_arrivals {pins} {
     lmap pin $pins { get_property $pin arrival_max_rise }
 }
 
+# Size one clock buffer down as far as the bounds allow. Its sinks' shift is
+# taken from their arrivals in origin where a sink has one, else from the
+# arrivals just before this cell is tried.
+proc idle_size_cell {cell origin} {
+    lassign [idle_clock_below $cell] sinks pins
+    if {[llength $sinks] == 0} { return 0 }
+    set master [get_property $cell ref_name]
+    set before {}
+    foreach sink $sinks now [idle_arrivals $sinks] {
+        set name [get_full_name $sink]
+        lappend before [expr {[dict exists $origin $name] ? [dict get $origin $name] : $now}]
+    }
+    foreach smaller [lrange $::cts_buffers 0 [expr {[lsearch -exact $::cts_buffers $master] - 1}]] {
+        replace_cell $cell $smaller
+        set shift 0.0
+        foreach after [idle_arrivals $sinks] was $before {
+            set shift [expr {max($shift, abs($after - $was))}]
+        }
+        if {[idle_worst_slew $pins] <= $::idle_clock_max_slew && $shift <= $::idle_clock_max_shift} {
+            return 1
+        }
+        replace_cell $cell $master
+    }
+    return 0
+}
+
 proc idle_recover_power {} {
     set block [ord::get_db_block]
     set gates {}
@@ -134,27 +160,36 @@ proc idle_recover_power {} {
     }
     set resized 0
     set cells 0
-    foreach cell [concat [idle_clock_cells $gates] [idle_trunk_cells $::idle_clock_roots]] {
+    foreach cell [idle_clock_cells $gates] {
         if {[[$block findInst [string map {\\ {}} [get_full_name $cell]]] isDoNotTouch]} continue
         incr cells
-        lassign [idle_clock_below $cell] sinks pins
-        if {[llength $sinks] == 0} continue
-        set master [get_property $cell ref_name]
-        set before [idle_arrivals $sinks]
-        foreach smaller [lrange $::cts_buffers 0 [expr {[lsearch -exact $::cts_buffers $master] - 1}]] {
-            replace_cell $cell $smaller
-            set shift 0.0
-            foreach after [idle_arrivals $sinks] was $before {
-                set shift [expr {max($shift, abs($after - $was))}]
-            }
-            if {[idle_worst_slew $pins] <= $::idle_clock_max_slew && $shift <= $::idle_clock_max_shift} {
-                incr resized
-                break
-            }
-            replace_cell $cell $master
-        }
+        incr resized [idle_size_cell $cell {}]
     }
     puts "idle_recovery: $resized of $cells clock buffers behind the idle gates sized down"
+
+    # A trunk is up to 20 buffers deep, and the bound on each step would let
+    # the shifts of the buffers above a sink add up: sized that way, the
+    # narrow revision's core reset synchronizer took its clock later and its
+    # recovery paths missed by 0.29 ns at sign-off. So a trunk sink's shift
+    # is measured from its arrival before the trunks are sized.
+    set trunk [idle_trunk_cells $::idle_clock_roots]
+    set origin [dict create]
+    foreach cell $trunk {
+        lassign [idle_clock_below $cell] sinks pins
+        foreach sink $sinks now [idle_arrivals $sinks] {
+            dict set origin [get_full_name $sink] $now
+        }
+    }
+    set resized 0
+    set cells 0
+    foreach cell $trunk {
+        if {[[$block findInst [string map {\\ {}} [get_full_name $cell]]] isDoNotTouch]} continue
+        incr cells
+        incr resized [idle_size_cell $cell $origin]
+    }
+    if {[llength $::idle_clock_roots] > 0} {
+        puts "idle_recovery: $resized of $cells trunk clock buffers sized down, [dict size $origin] sinks within $::idle_clock_max_shift ns of the tree as built"
+    }
 }
 
 idle_recover_power
