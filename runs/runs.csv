@@ -149,3 +149,10 @@ r147,narrow,c052446,15_change trial on r142 (the base's spares; changed paths -0
 r148,base,c052446,15_change trial on r140 (final patch; 88 spares; changed paths -0.13 ns; 32 pins over a limit; scratch),,,0.119,,,39858,,025-metal-only-change.rst
 r149,base,1576a51,sign-off (make signoff from a clean clone at d26ed2e; SIGNOFF OPEN with the die area; pre-change database of 1.2; equal to r140; idle 14.9%),0.478,0.000,0.118,16417,0,40009,31.6,024-spare-cells.rst
 r150,narrow,1576a51,sign-off (ECO of r149; clean clone at d26ed2e; SIGNOFF OPEN with the die area and height and 3 electrical pins listed; frozen logic passes; idle 14.8%; equal to r142),0.647,0.000,0.116,21843,0,40009,35.9,024-spare-cells.rst
+r151,base,b75fad7,14_finish (new layout from the changed RTL; partial sign-off of slack electrical clocks passes; idle 14.9%),0.810,0.000,0.134,22514,0,40127,31.3,026-crossing-mends.rst
+r152,narrow,b75fad7,14_finish (ECO of r151; partial sign-off of slack electrical clocks frozen passes; idle 15.1% over its limit on 34 input delay cells),0.962,0.000,0.111,26795,0,40127,35.9,026-crossing-mends.rst
+r153,base,b75fad7,13_eco stopped (input delay cells resized on the base too; the router oscillated between 2 and 16 spacing violations beside the clock hub in round 2),,,0.124,,4,,,026-crossing-mends.rst
+r154,narrow,b75fad7,14_finish (ECO of r151 with 34 input delay cells taken back to smaller buffers; idle 15.2% (5.355 of 35.301 mW); no saving),,,0.106,26795,0,40127,35.9,026-crossing-mends.rst
+r155,narrow,b75fad7,14_finish (ECO of r151; clk and hclk trunk buffers sized with a 0.05 ns bound on each step; idle 15.0% (5.257 of 35.143 mW) but recovery -0.291 ns at sign-off from the core reset synchronizer; the flow's ECO had ended at -0.473 ns),-0.291,,0.099,,0,40127,35.9,026-crossing-mends.rst
+r156,narrow,b75fad7,13_eco stopped (trunk sinks held within 0.05 ns of the tree as built: 20 of 94 trunk buffers sized; recovery -0.133 ns after the second round; the new ECO guard stopped the flow),-0.133,,0.106,,,40127,,026-crossing-mends.rst
+r157,narrow,b75fad7,14_finish (trunk sinks within 0.05 ns of the built tree; the ECO sized through the reset tree in round 3; partial sign-off of slack electrical clocks frozen passes; idle 15.0% (5.275 of 35.215 mW)),0.424,0.000,0.105,27307,0,40127,35.9,026-crossing-mends.rst
