@@ -83,7 +83,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha
 # with no warning either, since a name that the netlist lacks is only a
 # warning there.
 read_layout = LEF=$(1) NETLIST=$(2) openroad -exit -no_splash -threads 2 -log $(3) scripts/handoff_read_layout.tcl > /dev/null
-read_timing = VIEW=$(1) CORNER=$(2) VIEW_FILE=$(3) NETLIST=$(HANDOFF)/$(DESIGN).v READ_WORK=$(HANDOFF_WORK) \
+read_timing = VIEW=$(1) CORNER=$(2) VIEW_FILE=$(3) NETLIST=$(or $(5),$(HANDOFF)/$(DESIGN).v) READ_WORK=$(HANDOFF_WORK) \
     sta -no_splash -threads 2 -exit scripts/handoff_read_timing.tcl > $(4) 2>&1 && ! grep -q "^Warning\|^Error" $(4)
 read_gds = klayout -zz -rd GDS=$(1) -rd LEF=$(2) -r scripts/handoff_read_gds.py > $(3) 2>&1
 
@@ -118,7 +118,7 @@ expect_read_failure = if $(1); then echo "$@: the read passed a bad view"; exit 
     grep -h -m 3 "$(3)" $(2); echo "$@: failed as expected"
 
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
-HANDOFF_BAD_CASES := gds abstract netlist liberty spef sdc corners
+HANDOFF_BAD_CASES := gds abstract netlist liberty spef sdc unclocked corners
 .PHONY: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
 
 handoff-bad: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
@@ -159,6 +159,13 @@ handoff-bad-sdc: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_BAD)
 	@sed 's/echo_tvalid/echo_valid/' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
 	@$(call expect_read_failure,$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,$(HANDOFF_BAD)/sdc.log),$(HANDOFF_BAD)/sdc.log,echo_valid.*not found)
+
+# Netlist in which one fabric register's clock pin is tied low like a
+# spare's: the constraints must then leave a pin that is no spare's unclocked
+handoff-bad-unclocked: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	@sed '0,/\.CLK(clknet_leaf_[0-9]*_hclk)/s//.CLK(spare_00_tie_0_low)/' $(HANDOFF)/$(DESIGN).v > $(HANDOFF_BAD)/$(DESIGN).v
+	@$(call expect_read_failure,$(call read_timing,sdc,tt_025C_1v80,$(HANDOFF)/$(DESIGN)_func.sdc,$(HANDOFF_BAD)/unclocked.log,$(HANDOFF_BAD)/$(DESIGN).v),$(HANDOFF_BAD)/unclocked.log,constrained .*FAIL)
 
 # Fast model written with the slow corner's delays
 handoff-bad-corners: $(HANDOFF_VIEWS)

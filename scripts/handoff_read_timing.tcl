@@ -118,8 +118,25 @@ switch $view {
         set channel [open $listing]
         set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
         close $channel
-        verdict constrained [expr {![llength $lines]}] \
-            "[llength $lines] lines from check_setup [string range [join $lines {; }] 0 200]"
+        # The spare flip-flops have no clock until a metal change connects
+        # one, so a list of unclocked pins that holds their clock pins alone,
+        # with its count, is taken out. Any other pin keeps the list.
+        set kept {}
+        set spares 0
+        for {set index 0} {$index < [llength $lines]} {incr index} {
+            set line [lindex $lines $index]
+            if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+                set pins [lrange $lines [expr {$index + 1}] [expr {$index + $count}]]
+                if {[llength $pins] == $count && [llength [lsearch -all -regexp $pins {^\s+spare_\d+_sdfrtp_\d+_\d+/CLK$}]] == $count} {
+                    incr spares $count
+                    incr index $count
+                    continue
+                }
+            }
+            lappend kept $line
+        }
+        verdict constrained [expr {![llength $kept]}] \
+            "[llength $kept] lines from check_setup [string range [join $kept {; }] 0 200]; $spares spare flip-flops unclocked"
     }
 }
 
