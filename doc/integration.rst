@@ -284,13 +284,13 @@ the project's own check on the workload and idle runs.
      - Total power, workload
      - Idle standard-cell power
      - Static IR drop, worst rail
-   * - Base (r127)
-     - 72.28 mW
-     - 14.5% of full load (5.184 of 35.818 mW)
+   * - Base (r158)
+     - 72.23 mW
+     - 14.9% of full load (5.317 of 35.712 mW)
      - 0.024%
-   * - Narrow (r128)
-     - 72.01 mW
-     - 14.8% of full load (5.243 of 35.427 mW)
+   * - Narrow (r159)
+     - 71.85 mW
+     - 15.0% of full load (5.275 of 35.215 mW, 14.98%)
      - 0.024%
 
 The specification holds each rail to a static drop of 3% and idle power to

@@ -1,92 +1,117 @@
 Beitbridge-MNAV 1.2
 ===================
 
-Release 1.2 is a functional change made in metal only, on both revisions:
-the register MIN_BLOCKS and status 6 (interface, Fit and Registers). It has
-two parts. The first adds spare cells to both revisions' layouts, as a new
-database built from the RTL frozen at ``1576a51``. The second maps the
-change onto those spares and routes only the touched nets. Release 1.1
-stays buildable from ``7263a21``.
+Release 1.2 adds the register MIN_BLOCKS and status 6 (interface, Fit and
+Registers), spare cells on both revisions (plan, Spare cells) and two mends
+at the crossings between the estimator and the fabric. Both revisions are
+laid out afresh from the RTL in ``rtl/``. Release 1.1 stays buildable from
+``7263a21``.
 
-This note describes the state at the commit that last changes it. The first
-part is done: a clean run of its commit ``d26ed2e`` gives SIGNOFF OPEN for
-both revisions (r149, r150), on the outline goals and, on the narrow
-revision, three electrical pins 1% over their limits, all listed. The second part is not closed: the
-change is mapped, proved equal to the changed RTL and leaves the base layers
-unchanged, but it leaves pins over their slew and load limits, so neither
-changed revision is signed off. The block is not signed off.
+This note describes the state at the commit that last changes it. A clean
+``make signoff SIGNOFF_FLAGS=--record`` of ``52f2518`` gives SIGNOFF OPEN
+for both revisions on the outline goals alone (r158, r159), as in 1.1, so
+the block is not signed off.
 
 What changed since 1.1
 ----------------------
 
-- Spare cells (plan, Spare cells). The flow places 21 islands of spares after
-  scan stitching and fixes them: 627 cells, 4,912 um2. The timing ECO of the
-  routed layout repairs slew and load to 20% under their limits and goes on
-  while a pin is within 3% of the slew limit, since the spares' layouts left
-  buffer pins 1% over at sign-off that the flow had read under.
 - Interface. MIN_BLOCKS at 0x01C (RW, locked, reset 0, bits 5:0), status 6
   "too few weighted blocks" in the order 3, 6, 4, 5, and ID version 2.
-- Model and bench. The model gives MIN_BLOCKS and status 6. The bench has
-  ``min_blocks_register`` and ``min_blocks_status`` (doc/verification.rst),
-  and every test expects ID version 2, as the specification now says.
-- RTL. The register file holds ``cfg_min_blocks`` beside FLOOR with its own
-  read select; the fit registers the compare of its weighted block count with
-  MIN_BLOCKS on its own clock (``too_few_blocks``) and forms the packet's
-  status from it, leaving its state machine and status register as they
-  were.
-- Metal-only change. ``make changed-points`` finds the points that the change
-  moves by comparing the two netlists; ``eco/change.tcl`` maps the patch
-  (``eco/min_blocks_patch.tcl``) onto spares by query and distance as stage
-  ``15_change``; ``make mask-layers`` lists the mask layers whose shapes
-  differ from the pre-change GDS (``runs/025``).
-- Build. ``make layout`` takes the pre-change RTL from the spare commit into
-  the build, rebuilds each pre-change layout, checks it against its
-  checksums (``eco/base_checksums.txt``, ``eco/narrow_checksums.txt``) and
-  then makes the change. The delivered sign-off configurations
-  (``signoff/mnav.toml``, ``signoff/mnav_narrow.toml``) take the changed RTL's
-  netlist and hold the changed layouts to their pre-change layouts in
-  ``[frozen]`` (base layers, pins, pin order and outline).
+  Crossings says when a packet's status is posted and what happens with
+  ``hclk`` stopped; Configuration lock says why a fabric reset under a
+  running core never reaches a packet; Delay supports F up to 2 from a
+  named model run (``make delay-accuracy``); and eleven smaller corrections
+  (default of LAG_LANES, the write after ENABLE, CORE_ACTIVE, reset and
+  stop without a packet, unnamed bits, BLOCK[n], the order of block results
+  and packet status, CORE_RESET, and the clock ratio in the integration
+  notes).
+- RTL. The register file holds ``cfg_min_blocks`` beside FLOOR. The fit
+  compares its weighted block count with MIN_BLOCKS in each block's fit
+  step 1 and forms the packet's status from it. The fabric bridge holds
+  each packet status in a pending slot that its handshake empties when
+  idle, so a status handed over while the previous one is still crossing is
+  posted after it; a newer status replaces a waiting one, and the incomplete
+  flag travels with the words.
+- Model and bench. The model gives MIN_BLOCKS and status 6. The bench adds
+  ``min_blocks_register``, ``min_blocks_status``, ``status_spacing`` and
+  ``min_blocks_reset`` (verification), and every test expects ID version 2.
+- Sign-off configuration. The ``static`` configuration crossing's reason
+  says why a fabric reset under a running core cannot reach a packet, and
+  ``packet_incomplete`` joins the qualified packet words.
+- Spare cells. The flow places 21 islands of spares after scan stitching and
+  fixes them: 627 cells, 4,912 um2, 1.6% of the synthesized cells
+  (``runs/024``).
+- Flow. Idle recovery also sizes the narrow revision's ``clk`` and ``hclk``
+  trunk buffers, each sink held within 0.05 ns of the tree as built. The
+  timing ECO stops the flow if setup or recovery is missed at the slow
+  corner after its last round.
+- Hand-off. The read of the constraints takes the spare flip-flops'
+  unclocked clock pins out of its verdict, and fails on any other unclocked
+  pin (``handoff-bad-unclocked``).
+- Floorplan check. Its routing-layer verdict reads each signal net's routed
+  wire, vias included, and ``check-floorplan-bad`` holds it to a case with
+  one signal segment on met5.
 
-Mask layers
------------
+Results
+-------
 
-On the trial changes of both pre-change revisions (r148 base, r147
-narrow), no library cell moved, and the same nine layers differ in each:
-li1 and mcon (the contacts of the new connections to cell pins), met1 to
-met4, and via, via2 and via3. No other layer changes (``runs/025``). These
-lists come from trials that stop on electrical limits, so they describe the
-change as it stands, not a signed-off layout.
+.. list-table::
+   :header-rows: 1
 
-Closed
-------
+   * - Figure
+     - Base (r158)
+     - Narrow (r159)
+   * - Setup at ss_100C_1v60
+     - +0.810 ns
+     - +0.424 ns
+   * - Hold at ff_n40C_1v95
+     - +0.134 ns
+     - +0.105 ns
+   * - Idle standard-cell power (limit 15%)
+     - 14.9% (5.317 of 35.712 mW)
+     - 15.0% (5.275 of 35.215 mW, 14.98%)
+   * - Power on the workload
+     - 72.23 mW
+     - 71.85 mW
+   * - Utilization (target 40%, narrow 46%)
+     - 31.3%
+     - 35.9%
+   * - Cells after synthesis, spares
+     - 40,127, 627
+     - The same netlist and spares
 
-- The pre-change database of both revisions, from a clean checkout of its
-  commit: base setup +0.478 ns, hold +0.118 ns, idle 14.9%; narrow setup
-  +0.647 ns, hold +0.116 ns, idle 14.8%; routing, DRC, LVS, antennas and
-  the narrow revision's frozen logic clean (``runs/024``). The hand-off
-  views were not rebuilt, since the changed layouts are the deliverable.
-- The changed RTL: the bench passes on it, with the two new tests, and
-  coverage and the mutants pass on it.
-- The trial changes: sign-off's equivalence check proves the changed base
-  equal to the changed RTL's netlist, its frozen check finds no cell added,
-  removed, resized or moved (r138), and the project's equivalence proves the
-  narrow revision's changed netlist equal to the base's (r147, r148).
+Routing, DRC, LVS, antennas, IR drop, electrical limits, the crossings and
+the narrow revision's frozen logic are clean in sign-off. Both layouts
+matched their recorded checksums in the clean run, and the hand-off views
+of both read clean. The bench, coverage and mutant groups pass on the RTL,
+and four mutants survive, the four that survive on the RTL at ``1576a51``
+(verification, Surviving mutants). On both revisions the worst path is a
+recovery path from the core reset synchronizer into the block sequencer.
+Against 1.2's pre-change database (r149, r150) the base gains 0.33 ns of
+setup and the narrow revision loses 0.22 ns (``runs/026``).
+
+Not carried out
+---------------
+
+- The metal-only change of the first plan for this release mapped
+  MIN_BLOCKS and status 6 onto the spares of the layouts of ``d26ed2e``. It
+  left 32 pins on the base and 64 on the narrow revision over their slew or
+  load limits (``runs/025``), and the crossing mends change the netlist as
+  well, so both revisions are laid out again instead. Its scripts stay in
+  ``eco/`` and run at commit ``924cbc5`` (README, Build and test).
 
 Open
 ----
 
-- The metal-only change leaves 32 pins over their slew or load limits on
-  the base and 64 on the narrow revision, and its changed paths are 0.13
-  and 0.39 ns short in the flow's extraction (``runs/025``). The spares that its 88 cells take stand
-  up to 500 um from the registers they read, and about 30 of its nets have
-  no free buffer near their driver. The fix is in the spare plan, so the
-  pre-change database must be laid out and signed off again with more
-  buffers or a second column of islands. Neither changed revision is signed
-  off, and no mask layer list of the narrow revision exists.
-- The outline goals stay open, and utilization misses (31.6% and 35.9%),
-  as in 1.1. The narrow pre-change layout has two pins at 1.513 and 1.509 ns
-  against a 1.5 ns slew limit and one at 199.3 fF against 198.7 fF.
-- The spare flip-flops that the change uses stay out of the scan chains:
-  rewiring a chain in metal would change the chains' balance and the shift
-  test's vectors. Eight functional flip-flops, 0.1% of 8,390, are then not
-  tested by scan.
+- The outline goals and utilization, as in 1.1 (``signoff/pending``).
+- The narrow revision's idle power is 14.98% of full load, 7 uW under its
+  limit: its rebuilt clock tree has more trunk buffers running in idle than
+  the base's, and the trunk sizing that brings it under the limit is held
+  to 0.05 ns of the tree as built.
+- The narrow revision's recovery paths from the core reset synchronizer run
+  through about 30 repeaters of the held reset tree, and the ECO meets them
+  by sizing with the tree free. A later change to the flow that moves the
+  tree can lose them again; the ECO then stops the flow.
+- The sign-off bench takes 44 to 50 s against the sign-off command's 40 s,
+  and ``min_blocks_reset`` tries one ``hclk`` phase at each point
+  (verification, Known misses).

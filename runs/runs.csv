@@ -156,3 +156,5 @@ r154,narrow,b75fad7,14_finish (ECO of r151 with 34 input delay cells taken back 
 r155,narrow,b75fad7,14_finish (ECO of r151; clk and hclk trunk buffers sized with a 0.05 ns bound on each step; idle 15.0% (5.257 of 35.143 mW) but recovery -0.291 ns at sign-off from the core reset synchronizer; the flow's ECO had ended at -0.473 ns),-0.291,,0.099,,0,40127,35.9,026-crossing-mends.rst
 r156,narrow,b75fad7,13_eco stopped (trunk sinks held within 0.05 ns of the tree as built: 20 of 94 trunk buffers sized; recovery -0.133 ns after the second round; the new ECO guard stopped the flow),-0.133,,0.106,,,40127,,026-crossing-mends.rst
 r157,narrow,b75fad7,14_finish (trunk sinks within 0.05 ns of the built tree; the ECO sized through the reset tree in round 3; partial sign-off of slack electrical clocks frozen passes; idle 15.0% (5.275 of 35.215 mW)),0.424,0.000,0.105,27307,0,40127,35.9,026-crossing-mends.rst
+r158,base,b75fad7,sign-off (make signoff SIGNOFF_FLAGS=--record from a clean clone at 52f2518; SIGNOFF OPEN with the die area; equal to r151 byte for byte; idle 14.9% (5.317 of 35.712 mW)),0.810,0.000,0.134,22514,0,40127,31.3,026-crossing-mends.rst
+r159,narrow,b75fad7,sign-off (ECO of r158; clean clone at 52f2518; SIGNOFF OPEN with the die area and height; frozen logic passes; equal to r157 byte for byte; idle 15.0% (5.275 of 35.215 mW)),0.424,0.000,0.105,27307,0,40127,35.9,026-crossing-mends.rst
