@@ -112,6 +112,6 @@ Open
   through about 30 repeaters of the held reset tree, and the ECO meets them
   by sizing with the tree free. A later change to the flow that moves the
   tree can lose them again; the ECO then stops the flow.
-- The sign-off bench takes 44 to 50 s against the sign-off command's 40 s,
-  and ``min_blocks_reset`` tries one ``hclk`` phase at each point
-  (verification, Known misses).
+- The sign-off bench takes 34 to 50 s, which can exceed the sign-off
+  command's 40 s, and ``min_blocks_reset`` tries one ``hclk`` phase at each
+  point (verification, Known misses).

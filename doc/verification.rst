@@ -431,8 +431,10 @@ against ``clk``, so the fault at ``924cbc5`` was caught at one point of the
 points.
 
 With ``status_spacing`` and ``min_blocks_reset``, the twelve sign-off runs
-take 44 to 50 s together in Verilator (44 s in sign-off's bench group in
-the CI run of ``52f2518``), over the 40 s that the sign-off command asks
-for, because its gate-level runs and mutants repeat them. The sweep of
+take 34 to 50 s together in Verilator in sign-off's bench group: 34 s in
+the CI run of ``444737c``, 44 s in that of ``52f2518``, and up to 50 s
+with layouts running beside them. So they can exceed the 40 s that the
+sign-off command asks for, because its gate-level runs and mutants repeat
+them. The sweep of
 ``min_blocks_reset`` is kept whole, from 12 cycles before the
 hand-over to 4 after it.
