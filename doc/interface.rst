@@ -542,11 +542,18 @@ its packet status.
 
 A packet's status is posted in the cycle after the packet is handed to the
 result stream, or, while the previous status is still in its handshake, as
-soon as that handshake is idle (about 16 ``clk`` cycles at the rated clocks).
-With ``hclk`` stopped or far slower, a status that arrives while another waits
-takes its place. LAST_* then show the newest packet and ERRORS the flags of the
-newest incomplete ping among them, and PING_DONE and STREAM_ERROR are set as if
-each status had been posted.
+soon as that handshake is idle (13 or 14 ``clk`` cycles after it began, at the
+rated clocks). A status that arrives while another waits takes its place.
+LAST_* then show the newest packet and ERRORS the flags of the newest
+incomplete ping among them, and PING_DONE and STREAM_ERROR are set as if each
+status had been posted.
+
+At the rated clocks this happens only when pings of a few beats follow each
+other. A ping's packet is handed over at least its number of beats plus 4
+``clk`` cycles after the packet before it, so only the status of a ping of
+fewer than 10 beats can replace a waiting one, and the status replaced is
+always an incomplete ping's. With ``hclk`` stopped or far slower, any status
+can be replaced.
 
 Posts never wait for the fabric. If a block result is ready while the previous
 block result is still in its handshake, the new result is not posted (at 50 MHz

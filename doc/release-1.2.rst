@@ -17,8 +17,8 @@ What changed since 1.1
 
 - Interface. MIN_BLOCKS at 0x01C (RW, locked, reset 0, bits 5:0), status 6
   "too few weighted blocks" in the order 3, 6, 4, 5, and ID version 2.
-  Crossings says when a packet's status is posted and what happens with
-  ``hclk`` stopped; Configuration lock says why a fabric reset under a
+  Crossings says when a packet's status is posted and when a waiting one is
+  replaced; Configuration lock says why a fabric reset under a
   running core never reaches a packet; Delay supports F up to 2 from a
   named model run (``make delay-accuracy``); and eleven smaller corrections
   (default of LAG_LANES, the write after ENABLE, CORE_ACTIVE, reset and

@@ -166,6 +166,12 @@ runs alone as ``+test=NAME``.
 ``status_spacing`` and ``min_blocks_reset`` fail on the RTL at ``924cbc5``
 and pass on the current RTL (``runs/026``).
 
+The handshake length and the bound of fewer than 10 beats in the
+interface's Crossings section come from a probe of the bench, not from a
+test of the suite (``runs/027``). It sends forty pings of each length from 1
+to 16 beats back to back at the rated clocks, with seed 1, and counts the
+statuses replaced.
+
 In ``min_blocks_reset``, ``ahb_hresetn`` falls 1 ns after a ``clk`` edge,
 between ``hclk`` edges, because the interface document asks only that it
 rises in step with ``hclk``. It is held over four ``hclk`` edges, so it
@@ -424,6 +430,10 @@ measured only on the netlist.
 6 against 4 and 5 only with ``MIN_BLOCKS`` at 48 and 49; the model checks the
 order below 48 as well. No run changes ``MIN_BLOCKS`` between two processed
 pings, since it is locked while the estimator runs.
+
+No test holds the design to the replacement bound in Crossings. It rests
+on the probe of ``runs/027``, which checks nothing, ran with one seed and
+did not try result backpressure.
 
 ``min_blocks_reset`` tries each cycle of its sweep at one phase of ``hclk``
 against ``clk``, so the fault at ``924cbc5`` was caught at one point of the
