@@ -338,8 +338,8 @@ test:
 	signoff run signoff/mnav.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	$(MAKE) ci
 	$(MAKE) check-turnaround check-turnaround-bad check-four-state check-four-state-netlist \
-	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad extraction-gap-bad \
-	    check-netlist-names check-netlist-names-bad
+	    check-four-state-bad check-scan check-scan-bad check-clock-gates check-clock-gates-bad \
+	    check-lane-counts check-lane-counts-bad extraction-gap-bad check-netlist-names check-netlist-names-bad
 
 # Coarse delay error of the model's inner range blocks against F (about 30 s)
 delay-accuracy:

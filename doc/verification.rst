@@ -241,6 +241,52 @@ at least one gate and one macro and report ``every gate kept its rule``, and
 the last line is ``BENCH PASS``. The logs are kept in
 ``build/checks/clock_gates/``. The two runs take a few seconds.
 
+Lane count check
+----------------
+
+``LAG_LANES`` takes 6 to 12 (interface, Ports), but the sign-off bench
+instantiates the design once, at the default of 6, and may not set its
+parameters. Code that a parameter switches off is neither simulated nor
+counted by sign-off's coverage and mutants there. Part of the RTL exists only
+at other lane counts: with 8 lanes the last pass has a single lane
+(``FAST_LANES`` = 1), and ``peak_search`` shifts its sums by the early form
+``g_shift_early``, which no other count in the range builds.
+
+``scripts/lane_count_check.py`` therefore runs all twelve entries of the
+sign-off bench at each of 7 to 12 lanes. For each count it writes a copy of
+the bench in which the design is instantiated with that ``LAG_LANES``, and
+changes nothing else. The bench reads the lane count from ID and sets its
+latency limit from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make check-lane-counts``
+     - Runs the twelve entries of ``design.json`` at 7, 8, 9, 10, 11 and 12
+       lanes on 4 threads, seed 1, 72 runs in about 35 s
+   * - ``make check-lane-counts-bad``
+     - Runs ``workload`` at 8 lanes on a copy of the RTL in
+       ``build/checks/lane_counts/bad/`` whose early shift lasts one step
+       longer (``int'(step) <= LAG_LANES - 2``), with the RTL's assertions
+       taken out, and passes only if the check fails on the first packet
+
+A run passes when the simulator exits with 0 within 300 s, no line reports
+an error, a fatal error, a failed assertion or ``BENCH FAIL``, the bench
+reports the lane count that was set, and the last line is ``BENCH PASS``.
+The logs are kept in ``build/checks/lane_counts/``.
+
+With the early shift one step longer, the extra shift falls in the cycle
+in which the next pass's first sample is accumulated, and the shift wins,
+so that sample is lost from every lane. At 8 lanes eleven of the twelve
+runs fail on a packet's sway, yaw or W; ``registers`` processes no ping and
+passes. With the assertions kept, the lag array's assertion that sums move
+only between passes fails first. At 6 lanes the faulty line is not built,
+and all twelve runs pass on the faulty copy. On the RTL at ``c2dbcf0`` all 72 runs
+of the check pass, with estimate latencies of 9,543, 9,783, 8,103, 8,295,
+6,471 and 6,615 cycles at 7 to 12 lanes (``runs/028``).
+
 Results
 -------
 
@@ -425,6 +471,11 @@ Known misses
 
 The clock gate checks judge the RTL only, and the idle-power figure is still
 measured only on the netlist.
+
+The lane count check runs in the four-state simulator only, with one seed,
+and only on the RTL: sign-off's Verilator runs, coverage, mutants and
+gate-level runs see 6 lanes alone, and no netlist is built at another lane
+count.
 
 ``singular`` and ``overflow`` weight all 48 blocks, so the bench orders status
 6 against 4 and 5 only with ``MIN_BLOCKS`` at 48 and 49; the model checks the

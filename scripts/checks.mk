@@ -6,9 +6,11 @@ CHECKS_DIR := build/checks
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 SCAN_DIR := $(CHECKS_DIR)/scan
 CLOCK_GATES_DIR := $(CHECKS_DIR)/clock_gates
+LANE_COUNTS_DIR := $(CHECKS_DIR)/lane_counts
 
 .PHONY: check-turnaround check-turnaround-bad check-four-state check-four-state-netlist check-four-state-bad \
-    check-scan check-scan-bad check-clock-gates check-clock-gates-bad check-npc check-npc-bad
+    check-scan check-scan-bad check-clock-gates check-clock-gates-bad check-lane-counts check-lane-counts-bad \
+    check-npc check-npc-bad
 
 # Run a check that must fail, and fail unless it does for the reason given: $(call expect_failure,COMMAND,LOG,REASON)
 expect_failure = mkdir -p $(dir $(2)); \
@@ -82,6 +84,29 @@ $(CLOCK_GATES_BAD): rtl/motion_fit.sv
 
 check-clock-gates-bad: $(CLOCK_GATES_BAD)
 	@$(call expect_failure,$(call clock_gates_run,bad) --tests workload --swap $(CLOCK_GATES_BAD),$(CLOCK_GATES_DIR)/bad_run.log,u_motion_fit.u_clock_gate gives an edge while a ping is captured)
+
+# The bench's runs on the design at the other lane counts that the interface
+# allows. Sign-off runs the bench at the default of 6 alone, and parameters
+# switch code in and out: the early shift of peak_search exists only at 8.
+lane_counts_run = scripts/lane_count_check.py --work $(1) \
+    --simulate "$(call simulate_bench,{list},mnav_tb,1,4)"
+
+check-lane-counts:
+	$(call lane_counts_run,$(LANE_COUNTS_DIR))
+
+# The early shift held one step longer, which at 8 lanes moves the sums of the
+# next pass's first sample; run without the RTL's assertions, so that it must
+# show at the ports
+LANE_COUNTS_BAD := $(LANE_COUNTS_DIR)/bad/peak_search.sv
+
+$(LANE_COUNTS_BAD): rtl/peak_search.sv
+	@mkdir -p $(@D)
+	sed 's/(stepping \&\& int'"'"'(step) <= LAG_LANES - 3);/(stepping \&\& int'"'"'(step) <= LAG_LANES - 2);/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the early shift was not found"; rm $@; exit 1; }
+
+check-lane-counts-bad: $(LANE_COUNTS_BAD)
+	@$(call expect_failure,$(call lane_counts_run,$(LANE_COUNTS_DIR)/bad) --lanes 8 --runs +test=workload \
+	    --swap $(LANE_COUNTS_BAD) --no-assertions,$(LANE_COUNTS_DIR)/bad_run.log,packet of ping 1 of case workload)
 
 # npc spacing between abutting cells of a routed layout, which the check
 # reads and leaves unchanged
